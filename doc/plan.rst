@@ -127,7 +127,7 @@ Bank 7 holds the context of each channel. The 52 unused bits are written as zero
 Calendar
 --------
 
-An entry is 8 bits: channel in [5:0] and kind in [7:6] (0 empty, 1 grant, 2 flush, 3 empty). Both banks are flops, 2 x ``CAL_DEPTH`` x 8. Each entry has its own clock gate, opened by its register write and by core reset, which clears its kind. Entry ``i`` of the active bank is read through one multiplexer into the grant register. The read multiplexer of the register bridge reads the inactive bank. The swap request flips the active bank when the pointer wraps.
+An entry is 8 bits: channel in [5:0] and kind in [7:6] (0 empty, 1 grant, 2 flush, 3 empty). Both banks are flops, 2 x ``CAL_DEPTH`` x 8. Each entry has its own clock gate, opened by its register write and by core reset, which clears its kind. Each bank has one AND-OR read multiplexer, selected by a one-hot row and column held in flops for that bank. The active bank's selects are loaded with the next pointer position, and the inactive bank's with the register index, so entry ``i`` of the active bank reaches the grant register through the multiplexer alone and the register bridge reads the inactive bank. Because the index selects are registered, a register read of an entry takes one core cycle more than the other registers, and the bridge waits two cycles between taking an access and answering it. The swap request flips the active bank when the pointer wraps.
 
 ``CAL_DEPTH`` is the main area lever. A slot carries 512 Gb/s over a lap, so 128 entries give rate steps of 4 Gb/s and 64 entries steps of 8 Gb/s, at the same throughput.
 
@@ -238,7 +238,7 @@ Floorplan
 
 The outline is a rectangle with height about 1.5 times width, with west and east as the long edges. The first estimate was 6,300 um2 of cells and 1,870 um2 of banks, which at 46% utilization gives a core of about 108 x 162 um. The outline is fixed at RTL freeze from the netlist with scan flops.
 
-The netlist came out smaller than the estimate. With ``CAL_DEPTH`` at 128, the largest accepted value and the one nearest the planned 48,000 cells, synthesis maps 22,300 cells, so the planned size of the block is 22,300 cells at synthesis (about 29,000 instances once placed, with taps and port buffers). The outline follows from the netlist:
+The netlist came out smaller than the estimate. With ``CAL_DEPTH`` at 128, the largest accepted value and the one nearest the planned 48,000 cells, synthesis maps 22,759 cells at RTL freeze, so the planned size of the block is about 22,800 cells at synthesis (about 29,500 instances once placed, with taps and port buffers). The outline follows from the frozen netlist:
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +246,15 @@ The netlist came out smaller than the estimate. With ``CAL_DEPTH`` at 128, the l
    * - Item
      - Area (um2)
    * - standard cells at synthesis
-     - 3,184
+     - 3,245
    * - growth from the scan flop swap
-     - 493
+     - 496
    * - eight banks
      - 1,873
    * - core at 46%
-     - 12,106 (89.856 x 134.730 um)
+     - 12,238 (90.288 x 135.540 um, 45.9%)
    * - die, with a 2.16 um margin
-     - 13,095 (94.176 x 139.050 um)
+     - 13,232 (94.608 x 139.860 um)
 
 The pins fit with room to spare: 4.9 M4 tracks a pin and 3.7 M6 tracks a pin on the west and east edges, and 3.1 M5 tracks a pin for the 93 AHB pins on the north edge.
 
@@ -274,4 +274,8 @@ The chip's bump array over the block has each rail on a 50 um square grid, with 
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The first routed run missed setup at SS by 115 ps from the active bank flag through the calendar's read multiplexers. Splitting each bank's multiplexer into a pointer and an index tree closed that path after the clock tree, but doubled the calendar's wiring where it is densest, and global route then overflowed. The split was taken back, and freeze waits for a fix that keeps one tree per bank. The outline is fixed from the netlist with scan flops at 46% starting utilization: a core of 89.856 x 134.730 um inside a die of 94.176 x 139.050 um, 1.50:1 with west and east as the long edges.
+The RTL is frozen. Every later change to it needs a reason from a report, a review or a failing test, named in its commit.
+
+The last change before freeze came from the first routed run, which missed setup at SS by 115 ps from the active bank flag through the calendar's read multiplexers (run R1). Splitting each bank's multiplexer into a pointer and an index tree closed the path after the clock tree, but doubled the calendar's wiring where it is densest, and global route overflowed (run R2). The fix that stands keeps one tree per bank and moves the bank choice in front of flops: each bank's row and column selects are registered one cycle ahead, and the register bridge waits one more cycle for a calendar read. It adds 48 flops and 459 cells, and the same placement and route settings then give +3.1 ps of setup at SS and 0 overflow at global route (run R4).
+
+The outline is fixed from the frozen netlist with scan flops at 46% starting utilization (45.9% as sized): a core of 90.288 x 135.540 um inside a die of 94.608 x 139.860 um, 1.50:1 with west and east as the long edges.

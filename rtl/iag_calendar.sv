@@ -35,6 +35,13 @@ module iag_calendar #(
   logic                 active_bank_q;     // bank of the entry fetched this cycle
   logic                 swap_pending_q;
   logic                 wrap;
+  logic [ROWS-1:0]      row_next;
+  logic [7:0]           column_next;
+  logic                 active_bank_next;
+  logic [ROWS-1:0]      index_row;
+  logic [7:0]           index_column;
+  logic [ROWS-1:0]      row_select_q [2];    // pointer in the active bank, register index in the other
+  logic [7:0]           column_select_q [2];
   logic [CAL_DEPTH-1:0] index_hit;
   logic [CAL_DEPTH-1:0] select [2];
   logic [7:0]           bank_entry [2];
@@ -84,14 +91,29 @@ module iag_calendar #(
   // the read multiplexer.
   assign wrap = row_q[(CAL_DEPTH - 1) / 8] & column_q[(CAL_DEPTH - 1) % 8];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      column_q       <= 8'b0000_0010;
-      active_bank_q  <= 1'b0;
+      column_next      = 8'b0000_0010;
+      active_bank_next = 1'b0;
+    end else begin
+      column_next      = wrap ? 8'b0000_0001 : {column_q[6:0], column_q[7]};
+      active_bank_next = active_bank_q ^ (wrap & swap_pending_q);
+    end
+    if (reset || wrap) begin
+      row_next = ROWS'(1);
+    end else if (column_q[7]) begin
+      row_next = {row_q[ROWS-2:0], row_q[ROWS-1]};
+    end else begin
+      row_next = row_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_q      <= column_next;
+    active_bank_q <= active_bank_next;
+    if (reset) begin
       swap_pending_q <= 1'b0;
     end else begin
-      column_q       <= wrap ? 8'b0000_0001 : {column_q[6:0], column_q[7]};
-      active_bank_q  <= active_bank_q ^ (wrap & swap_pending_q);
       swap_pending_q <= wrap ? swap_request & ~swap_pending_q : swap_pending_q | swap_request;
     end
   end
@@ -104,24 +126,40 @@ module iag_calendar #(
   );
 
   always_ff @(posedge row_clk) begin
-    if (reset || wrap) begin
-      row_q <= ROWS'(1);
-    end else begin
-      row_q <= {row_q[ROWS-2:0], row_q[ROWS-1]};
-    end
+    row_q <= row_next;
   end
 
-  // READ MULTIPLEXERS
-  // Each bank has one AND-OR multiplexer. The active bank's follows the pointer
-  // and the inactive bank's follows the register index.
+  // READ SELECTS
+  // Each bank's row and column selects are registered one cycle ahead from the
+  // next pointer or the register index, so that the read multiplexers start at
+  // flops and the bank choice stays out of them. The register read therefore
+  // sees an index one cycle late, which the bridge allows for.
   always_comb begin
     for (int index = 0; index < CAL_DEPTH; index++) begin
       index_hit[index] = (entry_index == INDEX_WIDTH'(index));
     end
+    for (int row = 0; row < ROWS; row++) begin
+      index_row[row] = (entry_index[INDEX_WIDTH-1:3] == (INDEX_WIDTH-3)'(row));
+    end
+    for (int column = 0; column < 8; column++) begin
+      index_column[column] = (entry_index[2:0] == 3'(column));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      row_select_q[bank]    <= (active_bank_next == 1'(bank)) ? row_next : index_row;
+      column_select_q[bank] <= (active_bank_next == 1'(bank)) ? column_next : index_column;
+    end
+  end
+
+  // READ MULTIPLEXERS
+  // Each bank has one AND-OR multiplexer.
+  always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_entry[bank] = '0;
       for (int index = 0; index < CAL_DEPTH; index++) begin
-        select[bank][index] = (active_bank_q == 1'(bank)) ? row_q[index / 8] & column_q[index % 8] : index_hit[index];
+        select[bank][index] = row_select_q[bank][index / 8] & column_select_q[bank][index % 8];
         bank_entry[bank]    = bank_entry[bank] | (entries[bank][index] & {8{select[bank][index]}});
       end
     end

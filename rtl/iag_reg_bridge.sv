@@ -34,7 +34,7 @@ module iag_reg_bridge (
   logic [9:0]  access_addr_q;
   logic        access_write_q;
   logic [9:0]  access_write_data_q;
-  logic        lookup_q;             // address settles, calendar read register loads
+  logic [1:0]  lookup_q;             // calendar selects, then calendar read register load
   logic        access_q;             // access performed
   logic        answer_clk;
   logic [31:0] answer_data_q;
@@ -88,12 +88,12 @@ module iag_reg_bridge (
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
     if (handshake_clear) begin
-      lookup_q     <= 1'b0;
+      lookup_q     <= '0;
       access_q     <= 1'b0;
       ack_toggle_q <= 1'b0;
     end else begin
-      lookup_q     <= request_start;
-      access_q     <= lookup_q;
+      lookup_q     <= {lookup_q[0], request_start};
+      access_q     <= lookup_q[1];
       ack_toggle_q <= ack_toggle_q ^ access_q;
     end
   end

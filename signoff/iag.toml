@@ -69,54 +69,54 @@ reason = "bursts are served beat by beat and protection is not used; SEQ and NON
 # The feed points under the bump pads, as scripts/power_grid.tcl writes them (make power-grid).
 [power]
 sources.VDD = [
-  ["M9", 40.548, 12.240],
-  ["M9", 40.548, 6.240],
-  ["M9", 34.548, 12.240],
-  ["M9", 34.548, 6.240],
-  ["M9", 28.548, 12.240],
-  ["M9", 28.548, 6.240],
-  ["M9", 40.548, 61.920],
-  ["M9", 40.548, 56.520],
-  ["M9", 40.548, 51.120],
-  ["M9", 34.548, 61.920],
-  ["M9", 34.548, 56.520],
-  ["M9", 34.548, 51.120],
-  ["M9", 28.548, 61.920],
-  ["M9", 28.548, 56.520],
-  ["M9", 28.548, 51.120],
-  ["M9", 40.548, 111.872],
-  ["M9", 40.548, 105.120],
-  ["M9", 40.548, 99.720],
-  ["M9", 34.548, 111.872],
-  ["M9", 34.548, 105.120],
-  ["M9", 34.548, 99.720],
-  ["M9", 28.548, 111.872],
-  ["M9", 28.548, 105.120],
-  ["M9", 28.548, 99.720],
-  ["M9", 90.148, 12.240],
-  ["M9", 90.148, 6.240],
-  ["M9", 84.748, 12.240],
-  ["M9", 84.748, 6.240],
-  ["M9", 79.348, 12.240],
-  ["M9", 79.348, 6.240],
-  ["M9", 90.148, 61.920],
-  ["M9", 90.148, 56.520],
-  ["M9", 90.148, 51.120],
-  ["M9", 84.748, 61.920],
-  ["M9", 84.748, 56.520],
-  ["M9", 84.748, 51.120],
-  ["M9", 79.348, 61.920],
-  ["M9", 79.348, 56.520],
-  ["M9", 79.348, 51.120],
-  ["M9", 90.148, 111.872],
-  ["M9", 90.148, 105.120],
-  ["M9", 90.148, 99.720],
-  ["M9", 84.748, 111.872],
-  ["M9", 84.748, 105.120],
-  ["M9", 84.748, 99.720],
-  ["M9", 79.348, 111.872],
-  ["M9", 79.348, 105.120],
-  ["M9", 79.348, 99.720],
+  ["M9", 40.764, 12.240],
+  ["M9", 40.764, 6.240],
+  ["M9", 34.764, 12.240],
+  ["M9", 34.764, 6.240],
+  ["M9", 28.764, 12.240],
+  ["M9", 28.764, 6.240],
+  ["M9", 40.764, 61.920],
+  ["M9", 40.764, 56.520],
+  ["M9", 40.764, 51.120],
+  ["M9", 34.764, 61.920],
+  ["M9", 34.764, 56.520],
+  ["M9", 34.764, 51.120],
+  ["M9", 28.764, 61.920],
+  ["M9", 28.764, 56.520],
+  ["M9", 28.764, 51.120],
+  ["M9", 40.764, 112.688],
+  ["M9", 40.764, 105.120],
+  ["M9", 40.764, 99.720],
+  ["M9", 34.764, 112.688],
+  ["M9", 34.764, 105.120],
+  ["M9", 34.764, 99.720],
+  ["M9", 28.764, 112.688],
+  ["M9", 28.764, 105.120],
+  ["M9", 28.764, 99.720],
+  ["M9", 90.364, 12.240],
+  ["M9", 90.364, 6.240],
+  ["M9", 84.964, 12.240],
+  ["M9", 84.964, 6.240],
+  ["M9", 79.564, 12.240],
+  ["M9", 79.564, 6.240],
+  ["M9", 90.364, 61.920],
+  ["M9", 90.364, 56.520],
+  ["M9", 90.364, 51.120],
+  ["M9", 84.964, 61.920],
+  ["M9", 84.964, 56.520],
+  ["M9", 84.964, 51.120],
+  ["M9", 79.564, 61.920],
+  ["M9", 79.564, 56.520],
+  ["M9", 79.564, 51.120],
+  ["M9", 90.364, 112.688],
+  ["M9", 90.364, 105.120],
+  ["M9", 90.364, 99.720],
+  ["M9", 84.964, 112.688],
+  ["M9", 84.964, 105.120],
+  ["M9", 84.964, 99.720],
+  ["M9", 79.564, 112.688],
+  ["M9", 79.564, 105.120],
+  ["M9", 79.564, 99.720],
 ]
 sources.VSS = [
   ["M9", 14.040, 37.720],
@@ -134,25 +134,25 @@ sources.VSS = [
   ["M9", 3.240, 86.320],
   ["M9", 3.240, 80.920],
   ["M9", 3.240, 75.520],
-  ["M9", 14.040, 126.872],
-  ["M9", 8.640, 126.872],
-  ["M9", 3.240, 126.872],
-  ["M9", 67.548, 37.720],
-  ["M9", 67.548, 32.320],
-  ["M9", 61.548, 37.720],
-  ["M9", 61.548, 32.320],
-  ["M9", 55.548, 37.720],
-  ["M9", 55.548, 32.320],
-  ["M9", 67.548, 86.320],
-  ["M9", 67.548, 80.920],
-  ["M9", 67.548, 75.520],
-  ["M9", 61.548, 86.320],
-  ["M9", 61.548, 80.920],
-  ["M9", 61.548, 75.520],
-  ["M9", 55.548, 86.320],
-  ["M9", 55.548, 80.920],
-  ["M9", 55.548, 75.520],
-  ["M9", 67.548, 126.872],
-  ["M9", 61.548, 126.872],
-  ["M9", 55.548, 126.872],
+  ["M9", 14.040, 127.688],
+  ["M9", 8.640, 127.688],
+  ["M9", 3.240, 127.688],
+  ["M9", 67.764, 37.720],
+  ["M9", 67.764, 32.320],
+  ["M9", 61.764, 37.720],
+  ["M9", 61.764, 32.320],
+  ["M9", 55.764, 37.720],
+  ["M9", 55.764, 32.320],
+  ["M9", 67.764, 86.320],
+  ["M9", 67.764, 80.920],
+  ["M9", 67.764, 75.520],
+  ["M9", 61.764, 86.320],
+  ["M9", 61.764, 80.920],
+  ["M9", 61.764, 75.520],
+  ["M9", 55.764, 86.320],
+  ["M9", 55.764, 80.920],
+  ["M9", 55.764, 75.520],
+  ["M9", 67.764, 127.688],
+  ["M9", 61.764, 127.688],
+  ["M9", 55.764, 127.688],
 ]
