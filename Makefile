@@ -238,6 +238,34 @@ clock-report: cts
 	done; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Each Liberty model and its SPEF come from a session with only that corner
+# loaded. The SDC files are written from the typical SPEF, so they come last.
+VIEWS_OUT := $(FLOW_WORK)/views
+VIEW_FILES := iag.gds iag.lef iag.v iag_power.v iag_func.sdc iag_shift.sdc \
+	$(foreach corner,slow typical fast,iag_$(corner).lib iag_$(corner).spef)
+VIEW_RUN = $(ORFS) $(DONT_USE) run DESIGN_FILE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_OUT)
+
+.PHONY: views
+
+views: final
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT) $(CHECKS_OUT)
+	cp $(RESULTS)/6_final.gds $(VIEWS_OUT)/iag.gds
+	$(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
+	for corner in slow typical fast; do \
+	  $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/model.tcl) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+	for mode in func shift; do \
+	  $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/constraints.tcl) VIEW_MODE=$$mode RUN_LOG_NAME_STEM=views_$$mode; \
+	done
+	@status=0; \
+	for file in $(VIEW_FILES); do \
+	  test -s $(VIEWS_OUT)/$$file || { echo "FAIL views: $(VIEWS_OUT)/$$file is missing or empty"; status=1; }; \
+	done; \
+	exit $$status
+	VIEWS_DIR=$(VIEWS_OUT) sta -no_splash -exit flow/views/check_models.tcl 2>&1 | tee $(CHECKS_OUT)/views.log
+
 # SIGN-OFF OF THE ROUTED BLOCK
 # Rebuilds the level from the RTL to GDS, then runs the project's own
 # simulations and reports and the whole sign-off command.

@@ -35,8 +35,17 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# The hand-off views set IAG_SDC_VIEWS to 1 and leave both out, because
+# write_timing_model would count the driver's delay into every arc of the
+# block's Liberty. Sign-off must always see them.
+set views_only [expr {[info exists ::env(IAG_SDC_VIEWS)] && $::env(IAG_SDC_VIEWS) eq "1"}]
+if {$views_only && [info exists ::env(SIGNOFF_MODE)]} {
+  error "IAG_SDC_VIEWS=1 leaves out the port drivers and loads, which sign-off needs"
+}
+if {!$views_only} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
+}
 
 # DERATES
 set_timing_derate -early 0.95

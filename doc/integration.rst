@@ -1,0 +1,149 @@
+Malegaon-IAG integration notes
+==============================
+
+The block is handed over as one hard macro, ``iag``, routed flat on ASAP7. Its signals route on M2 to M7, and M8 and M9 carry only its own supply mesh. A top places it from its LEF abstract, times it from its Liberty models or flat from its netlist and parasitics, and merges its GDS. What the ports do is specified in the interface specification, and how the block is built is described in the plan.
+
+Views
+-----
+
+``make views`` builds the routed block (``make final``) and then writes every view from the final database into ``build/flow/views/``, or into ``views/`` under ``FLOW_WORK`` where that is set. The folder is emptied first. The target fails if a view is missing or empty, or if the check of the Liberty models below finds a fault. The logs of its OpenROAD sessions are ``views_*.log`` in the flow's log folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``iag.gds``
+     - The flow's final GDS, with the standard cells merged in. The eight ``fakeregfile_64x64`` banks are empty cells, because the kit has no layout for them.
+   * - ``iag.lef``
+     - Abstract of the routed block from ``write_abstract_lef -bloat_occupied_layers``. It holds the outline, every signal pin, ``VDD`` and ``VSS`` as pins on M9, and an obstruction over the whole outline on M1 to M9.
+   * - ``iag.v``
+     - Netlist of the routed block without fill, tap and decap cells, the same as the flow's final netlist.
+   * - ``iag_power.v``
+     - The same netlist with the ``VDD`` and ``VSS`` connections of every cell.
+   * - ``iag_slow.lib``, ``iag_typical.lib``, ``iag_fast.lib``
+     - Timing models of the block in the ``func`` mode, one for each corner.
+   * - ``iag_slow.spef``, ``iag_typical.spef``, ``iag_fast.spef``
+     - Parasitics extracted from the routed block with the platform's rules.
+   * - ``iag_func.sdc``, ``iag_shift.sdc``
+     - The block's constraints in each mode, written by ``write_sdc`` after ``constraints/iag.sdc`` was read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cell Liberty
+     - Conditions
+   * - slow
+     - SS, LVT, RVT and SLVT
+     - 0.63 V, 100 C
+   * - typical
+     - TT, LVT, RVT and SLVT
+     - 0.70 V, 25 C
+   * - fast
+     - FF, LVT, RVT and SLVT
+     - 0.77 V, 0 C
+
+Each model is written in an OpenROAD session of its own, in which only that corner's cell Liberty and the bank view are loaded. With several corners loaded in one session, ``write_timing_model`` gives the fast model the slow corner's clock-to-output, which would hide hold misses at the top. The session extracts the parasitics, reads ``constraints/iag.sdc`` in the ``func`` mode with ``IAG_SDC_VIEWS=1`` and propagated clocks, and calls ``write_timing_model``. The switch leaves out ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the port driver's delay into every arc. The SDC refuses the switch when a sign-off mode is named. The supply ports, which ``write_timing_model`` lists as signal inputs, are removed from the models, as in the kit's own macro views.
+
+The check then reads the three models in OpenSTA. Each model must have clock-to-output and setup arcs on ``core_clk`` and on ``hclk``, and a clock-to-output arc on every output. Through a wrapper with one instance of the block, the fast corner's clock-to-output on ``word_valid`` and on ``ahb_hreadyout`` must be more than 10% under the slow corner's, and the typical one must lie between them. Its log is ``checks/views.log`` under ``FLOW_WORK``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Feeds
+   * - ``core_clk``
+     - 1.0 GHz
+     - All logic but the AHB slave, and the clock pins of the eight banks
+   * - ``hclk``
+     - 250 MHz
+     - The AHB slave and its side of the register bridge
+
+The two clocks are asynchronous. The register bridge is the only crossing inside the block, and every path across it is bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency``, with hold false. Both clocks must run during a reset. The minimum reset lengths are given in the interface specification, section Resets.
+
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+     - Handed over
+   * - ``func``
+     - ``core_clk`` at 1000 ps, ``hclk`` at 4000 ps
+     - 0, by case analysis
+     - ``iag_func.sdc`` and the three models
+   * - ``shift``
+     - both at 10000 ps, ports take 40% of the period
+     - 1, by case analysis
+     - ``iag_shift.sdc``
+   * - ``flow``
+     - as ``func``
+     - free, with a 10-cycle setup multicycle
+     - no, the flow's own mode
+
+The mode is chosen by ``SIGNOFF_MODE`` or else ``IAG_SDC_MODE``, and is ``func`` when neither is set.
+
+The port budgets are those of the plan, section Timing budgets, and the top must meet them on its side of every port. They count from the mean clock arrival at the block's registers, so the SDC files give each port delay a ``-reference_pin`` on the clock pin of one register near that mean. The SDC files therefore name pins inside the block, and they apply only where the block is timed flat from ``iag.v`` and a SPEF. Their times are in ps and loads in fF, as in the kit's Liberty, and they carry no ``set_units``.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Ports
+   * - west
+     - M4, M6
+     - ``seg_*``, ``grant_*``, ``egr_out``
+   * - east
+     - M4, M6
+     - ``word_*``, ``egr_in``
+   * - north
+     - M5
+     - ``ahb_*``
+   * - south, west half
+     - M5
+     - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``
+   * - south, east half
+     - M5
+     - ``scan_out``
+   * - inside the outline
+     - M9
+     - ``VDD``, ``VSS``
+
+The ``seg_data`` pins on the west edge and the ``word_data`` pins on the east edge follow the datapath's slice order from south to north, and each slice also carries nine bits of the egress bus.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
+
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads. A top that feeds the block in another way must repeat the drop analysis with its own sources.
+
+Placement
+---------
+
+The outline is 94.608 x 139.860 um with its origin at the lower left, and west and east are the long edges. The block is drawn for orientation R0, with the MAC cluster to the west, the ingress pipe and the east neighbour of the egress bus to the east, and the AHB fabric to the north. The LEF gives no ``SYMMETRY``. A mirrored or rotated placement moves the pins to other edges and the M9 straps against the bump array, and has not been checked.
+
+Nothing of the top may route across the block, because the abstract obstructs M1 to M9 over the whole outline. The west edge has 1,112 pins and the east edge 1,141, so the top's channels along them must be planned for that many nets on M4 and M6.
+
+Known limits
+------------
+
+- The block is not signed off until the README says so. The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items.
+- The banks have a typical view only. All three models time them by that view, with the 10% derate of the SDC.
+- The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
+- Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata`` bits 6, 7 and 10 to 31.
+- The models hold no power or leakage data and no supply pins. Their cell area is the area of the block's cells, not of its outline.
+- ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ only in their date line.
+- The block has not yet been placed in a top, and flat timing across a top and the block has not been run.
