@@ -91,4 +91,15 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - not recorded
      - ``r3-global-route.rst``
 
+   * - R4
+     - ``911ef7d``
+     - global route
+     - +3.1
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 5,964 placed
+     - ``r4-global-route.rst``
+
 ``iag_routed.png`` shows R1's routed database (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.
