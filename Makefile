@@ -9,6 +9,8 @@ export PYTHON_EXE ?= /opt/eda/bin/python3
 PLATFORM_OUT := build/platform
 FLOW_WORK ?= $(abspath build/flow)
 RESULTS := $(FLOW_WORK)/results/asap7/iag/base
+# The ECO stage writes the signed-off database as a flow variant of its own.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/iag/eco
 CHECKS_OUT := $(FLOW_WORK)/checks
 
 # The platform overwrites DONT_USE_CELLS from the design config, so it goes on the command line.
@@ -35,7 +37,7 @@ place: floorplan
 	$(ORFS) $(DONT_USE) 3_3_place_gp
 
 # STAGE CHECKS
-STAGE_FILES = $(wildcard $(RESULTS)/1_2_yosys.v) $(sort $(wildcard $(RESULTS)/[1-6]_*.odb))
+STAGE_FILES = $(wildcard $(RESULTS)/1_2_yosys.v) $(sort $(wildcard $(RESULTS)/[1-6]_*.odb)) $(wildcard $(ECO_RESULTS)/6_final.odb)
 LAYOUT_FILES = $(filter-out $(RESULTS)/1_%,$(STAGE_FILES))
 
 checks: platform
@@ -161,9 +163,9 @@ picture: place
 	$(ORFS) $(DONT_USE) run RUN_SCRIPT=$(abspath flow/floorplan/picture.tcl) \
 	  DESIGN_FILE=$(RESULTS)/3_3_place_gp.odb PICTURE=$(abspath runs/iag_placed.png)
 
-routed-picture: final
+routed-picture: eco
 	$(ORFS) $(DONT_USE) run RUN_SCRIPT=$(abspath flow/floorplan/picture.tcl) \
-	  DESIGN_FILE=$(RESULTS)/6_final.odb PICTURE=$(abspath runs/iag_routed.png)
+	  DESIGN_FILE=$(ECO_RESULTS)/6_final.odb PICTURE=$(abspath runs/iag_routed.png)
 
 # CONTINUOUS INTEGRATION
 # The function checks run beside the flow, each into its own log; every step
@@ -212,12 +214,25 @@ route: cts
 final: route
 	$(ORFS) $(DONT_USE) finish
 
+# ECO
+# The last setup, hold and slew misses are repaired on the routed database,
+# which is written as the flow variant eco and reported and streamed from there.
+.PHONY: eco
+
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb $(wildcard flow/eco/*.tcl)
+	$(ORFS) $(DONT_USE) FLOW_VARIANT=eco ECO_SOURCE=$(RESULTS) run \
+	  RUN_SCRIPT=$(abspath flow/eco/eco.tcl) RUN_LOG_NAME_STEM=6_eco
+	$(ORFS) $(DONT_USE) FLOW_VARIANT=eco do-6_report do-gds
+
 BACKEND_OUT := $(FLOW_WORK)/backend
 
-scan-sim: final
+scan-sim: eco
 	@mkdir -p $(BACKEND_OUT)
-	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v \
-	  --chains $(RESULTS)/scan_chains.txt --work $(BACKEND_OUT)/scan_shift \
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --chains $(ECO_RESULTS)/scan_chains.txt --work $(BACKEND_OUT)/scan_shift \
 	  2>&1 | tee $(BACKEND_OUT)/scan_shift.log
 
 four-state:
@@ -226,7 +241,7 @@ four-state:
 	  2>&1 | tee $(BACKEND_OUT)/four_state.log
 
 # The latest of the tree and the final database, one corner a session.
-CLOCK_DATABASE = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+CLOCK_DATABASE = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb))
 
 clock-report: cts
 	@mkdir -p $(BACKEND_OUT)
@@ -244,14 +259,14 @@ clock-report: cts
 VIEWS_OUT := $(FLOW_WORK)/views
 VIEW_FILES := iag.gds iag.lef iag.v iag_power.v iag_func.sdc iag_shift.sdc \
 	$(foreach corner,slow typical fast,iag_$(corner).lib iag_$(corner).spef)
-VIEW_RUN = $(ORFS) $(DONT_USE) run DESIGN_FILE=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_OUT)
+VIEW_RUN = $(ORFS) $(DONT_USE) FLOW_VARIANT=eco run DESIGN_FILE=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_OUT)
 
 .PHONY: views
 
-views: final
+views: eco
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT) $(CHECKS_OUT)
-	cp $(RESULTS)/6_final.gds $(VIEWS_OUT)/iag.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_OUT)/iag.gds
 	$(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
 	for corner in slow typical fast; do \
 	  $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/model.tcl) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner; \
@@ -271,11 +286,11 @@ views: final
 # simulations and reports and the whole sign-off command.
 .PHONY: signoff
 
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(SIGNOFF) --out build/signoff/iag -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status

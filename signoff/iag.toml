@@ -7,8 +7,8 @@ stage = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/iag/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/iag/base/$stage.odb"
-gds = "build/flow/results/asap7/iag/base/6_final.gds"
+odb = "build/flow/results/asap7/iag/eco/$stage.odb"
+gds = "build/flow/results/asap7/iag/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,241 @@
+set eco_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/util.tcl
+source $eco_dir/checks.tcl
+
+# LIBRARIES AND ROUTED DATABASE
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(ECO_SOURCE)
+read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# BRACKETED NAMES
+# read_spef does not find an instance whose own name ends in a bare [n]
+# (STA-1648), so both of its nets lose their parasitics. Such instances take
+# the _n form that the scan stitcher now gives them.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*[^\\])\[([0-9]+)\]$} [$inst getName] -> stem index]} {
+    $inst rename ${stem}_$index
+    incr renamed
+  }
+}
+puts "ECO: $renamed instances renamed"
+
+# PARASITICS
+# Extraction runs in a session of its own, because extract_parasitics drops
+# the router's patches from the database that it reads.
+proc read_parasitics {database spef} {
+  set ::env(ECO_DATABASE) $database
+  set ::env(ECO_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads 1 \
+    $::eco_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  set setup_wns [sta::worst_slack -max -corner slow]
+  set setup_tns [sta::total_negative_slack -max -corner slow]
+  set hold_wns [sta::worst_slack -min -corner fast]
+  set hold_tns [sta::total_negative_slack -min -corner fast]
+  puts [format "ECO %s: setup SS WNS %.1f ps TNS %.1f ps, hold FF WNS %.1f ps TNS %.1f ps" \
+    $label $setup_wns $setup_tns $hold_wns $hold_tns]
+  puts [format "ECO %s: %d setup and %d hold endpoints failing, %d slew and %d capacitance violations" \
+    $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+file mkdir $::env(OBJECTS_DIR)
+write_db $::env(OBJECTS_DIR)/6_eco_base.odb
+read_parasitics $::env(OBJECTS_DIR)/6_eco_base.odb $::env(OBJECTS_DIR)/6_eco_base.spef
+report_state before
+report_check_types -max_slew -max_capacitance -violators
+
+# SCAN CHAINS BEFORE
+set chains [eco::read_chains $base/scan_chains.txt]
+lassign [eco::trace_chains $block $chains] faults chain_cells
+if {[llength $faults]} {
+  utl::error FLW 971 "the base database has broken scan chains: [join $faults {; }]"
+}
+puts "ECO: [dict size $chains] scan chains traced through [llength $chain_cells] cells"
+
+# SNAPSHOT
+remove_fillers
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+
+# Nets that the repair touched have lost their extracted parasitics (EST-0027)
+# until the route is extracted again.
+report_state repaired
+
+# A repair that changed no cell leaves the routed wires as they are, because
+# the router would redo pin access and a whole first pass for nothing.
+set untouched [expr {[llength [$block getInsts]] == [dict size $cells_before]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    set untouched 0
+    break
+  }
+}
+
+if {$untouched} {
+  global_route -end_incremental
+  puts "ECO: the repair changed no cell, the routed wires stand"
+} else {
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set changed $name 1
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+  puts "ECO: $added cells added, [expr {[dict size $changed] - $added}] resized or moved, $removed removed"
+
+  # WIRES OF CHANGED NETS
+  set ripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set dirty 1
+      }
+    }
+    if {$dirty} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  puts "ECO: wires of $ripped nets removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+  # DETAILED ROUTE
+  # On a routed block the router can stop with DRT-1231 on a pin of a net that
+  # the repair never touched. That net's wires are removed as well and routing
+  # starts again.
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+  file delete $drc_report
+  set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 3} {
+      utl::error FLW 972 "detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 973 "detailed route failed on $pin, which has no net"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO: wires of [$net getName] removed for $pin, route attempt [expr {$attempt + 1}]"
+    }
+  }
+
+  set markers [eco::router_markers $drc_report]
+  if {$markers} {
+    utl::error FLW 974 "the router left $markers violations, see $drc_report"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 975 "the design has unrouted nets"
+  }
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# SCAN CHAINS AFTER
+lassign [eco::trace_chains $block $chains] faults chain_cells_after
+foreach name $chain_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend faults "$name was removed"
+  }
+}
+if {[llength $faults]} {
+  utl::error FLW 976 "the ECO broke the scan chains: [join $faults {; }]"
+}
+puts "ECO: scan chains intact, [expr {[llength $chain_cells_after] - [llength $chain_cells]}] repeaters added on them"
+
+# RESULTS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/$name
+}
+file copy -force $base/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
+
+read_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(OBJECTS_DIR)/6_eco_routed.spef
+report_state after
+report_check_types -max_slew -max_capacitance -violators
