@@ -145,6 +145,12 @@ if {$mode eq "flow"} {
 if {$mode ne "shift"} {
   # core_rst_n is asynchronous to core_clk and enters through its own synchronizer.
   set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+}
+if {$mode eq "func"} {
   # A synchronizer's first stage has no hold relation to an asynchronous pin.
   set_false_path -hold -from [get_ports core_rst_n]
+} elseif {$mode eq "flow"} {
+  # Shift times core_rst_n as a core input, so the flow repairs its hold as
+  # shift sees it.
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 }

@@ -56,13 +56,13 @@ Results
      - Run
    * - ``signoff`` bench, 12 runs
      - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3
-     - ``--only lock,design,bench,coverage`` at commit ``9ae80b6``
+     - ``--only lock,design,bench,mutants,coverage`` at commit ``911ef7d`` (RTL freeze)
    * - ``signoff`` coverage
      - lines 99.5%, branches 99.4%
      - same run
    * - ``signoff`` mutants
-     - 49 of 50 caught
-     - ``--only lock,design,bench,mutants`` at commit ``fbb3351``
+     - 49 of 50 caught (29 of 30 data, 20 of 20 control)
+     - same run
 
 The one survivor is ``u_regs.g_counter[2].count_q[9]`` stuck at 1 in the carry into the top nibble of ``DROP_SLOT_COUNT``. It changes the count only when the low 28 bits are all ones but bit 9, so it needs over 2^28 drops, which no run of the bench can reach. The ``errors`` run drives the counter through its lower carries instead.
 

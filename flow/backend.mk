@@ -22,6 +22,10 @@ export TNS_END_PERCENT = 100
 # Repair at placement and global route aims 20% under the slew limit, because
 # detailed routing took 20 pins up to 10% past it in the first routed run.
 export SLEW_MARGIN = 20
+# The ECO repairs only real hold misses. With the placement margin of 8 ps it
+# put 64 buffers on met endpoints, most of them among the west edge's pins,
+# and the router could not clear them (1,750 markers, run R5).
+export ECO_HOLD_MARGIN = 0
 
 # ROUTING
 # M8 and M9 carry only the supply mesh.

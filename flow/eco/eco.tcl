@@ -7,7 +7,13 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set base $::env(ECO_SOURCE)
 read_db $base/6_final.odb
-read_sdc $base/6_final.sdc
+
+# CONSTRAINTS
+# The project's SDC is read in the flow mode rather than the base's copy, so
+# that a constraint change reaches the ECO without a rebuild.
+set ::clock_tree_built 1
+source $::env(IAG_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -98,7 +104,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 
 # Nets that the repair touched have lost their extracted parasitics (EST-0027)
 # until the route is extracted again.
@@ -232,7 +238,7 @@ puts "ECO: scan chains intact, [expr {[llength $chain_cells_after] - [llength $c
 # RESULTS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill.sdc 6_final.sdc} {
-  file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/$name
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$name
 }
 file copy -force $base/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
 
