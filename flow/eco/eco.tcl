@@ -178,6 +178,17 @@ if {$untouched} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
+  # Routing only the touched nets left 1,750 markers among the calendar's
+  # entries, after DRT-1231 had cost a scan enable net its wires (run R5).
+  # Every signal net is therefore routed again from its global route.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "ECO: wires of $cleared more nets removed, every signal net is routed again"
+
   # DETAILED ROUTE
   # On a routed block the router can stop with DRT-1231 on a pin of a net that
   # the repair never touched. That net's wires are removed as well and routing
