@@ -26,6 +26,9 @@ export SLEW_MARGIN = 20
 # put 64 buffers on met endpoints, most of them among the west edge's pins,
 # and the router could not clear them (1,750 markers, run R5).
 export ECO_HOLD_MARGIN = 0
+# Routing every net again cost the repaired setup about 6 ps (run R5), so the
+# ECO repairs setup with room for that.
+export ECO_SETUP_MARGIN = 15
 
 # ROUTING
 # M8 and M9 carry only the supply mesh.

@@ -102,4 +102,15 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - 5,964 placed
      - ``r4-global-route.rst``
 
-``iag_routed.png`` shows R1's routed database (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.
+   * - R5
+     - ``911ef7d`` flow, ``25da017`` ECO
+     - GDS, ECO, whole sign-off
+     - -3.9
+     - -3.9
+     - +3.0
+     - 0
+     - 0
+     - 4,946 cells
+     - ``r5-route.rst``
+
+``iag_routed.png`` shows R5's routed database after the ECO (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.
