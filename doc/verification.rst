@@ -66,6 +66,36 @@ Results
 
 The one survivor is ``u_regs.g_counter[2].count_q[9]`` stuck at 1 in the carry into the top nibble of ``DROP_SLOT_COUNT``. It changes the count only when the low 28 bits are all ones but bit 9, so it needs over 2^28 drops, which no run of the bench can reach. The ``errors`` run drives the counter through its lower carries instead.
 
+Layout checks
+-------------
+
+The project's own checks of the routed block, with their results in run R5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in R5
+     - Bad input that it was seen to reject
+   * - Scan shift simulation of the final netlist (``make scan-sim``)
+     - pass, 16 chains, 6,806 flops
+     - ``tests/cases/scan_cut_hop.v``, a chain cut between two flops
+   * - Four-state simulation in Icarus (``make four-state``)
+     - pass, every control output known after both resets
+     - ``tests/cases/four_state_unreset.sv``, an output from a flop without reset
+   * - Removed cells, SLVT share, utilization (``make checks``)
+     - 0 removed at every stage, 0.42% SLVT
+     - the cases of ``make check-scripts``
+   * - Clock report (``make clock-report``)
+     - pass at every corner
+     - ``tests/cases/clock_skewed.def``, a port register far from the mean
+   * - ECO scan chain trace and router marker count (``flow/eco/checks.tcl``)
+     - chains intact, 0 markers
+     - a bypassed chain repeater, an open SI pin, a missing report and a malformed chain line, each once by hand; not kept as cases
+   * - Liberty model check of ``make views`` (``flow/views/check_models.tcl``)
+     - not run on R5, pass on R1
+     - a slow model copied as the fast one, missing ``hclk`` arcs, a missing output arc, a truncated file and a missing file, each once by hand; not kept as cases
+
 Weaknesses
 ----------
 
