@@ -101,6 +101,9 @@ check-scripts: platform
 	expect_failure scan_cut_hop "BROKEN" \
 	  $(PYTHON_EXE) scripts/scan_shift.py --netlist $(CASES)/scan_cut_hop.v --chains $(CASES)/scan_cut_hop.chains \
 	  --work $(CHECKS_OUT)/cases/scan_cut_hop || status=1; \
+	expect_failure clock_skewed "port register skew" \
+	  DESIGN_FILE=$(CASES)/clock_skewed.def SDC=$(CASES)/clock_skewed.sdc BANKS=0 CORNER=slow \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/clock_report.tcl || status=1; \
 	expect_failure four_state_unreset "is X or Z" \
 	  $(PYTHON_EXE) scripts/four_state.py --rtl $(CASES)/four_state_unreset.sv --work $(CHECKS_OUT)/cases/four_state_unreset || status=1; \
 	exit $$status

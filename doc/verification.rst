@@ -88,7 +88,7 @@ The project's own checks of the routed block, with their results in run R5:
      - the cases of ``make check-scripts``
    * - Clock report (``make clock-report``)
      - pass at every corner
-     - ``tests/cases/clock_skewed.def``, a port register far from the mean
+     - ``tests/cases/clock_skewed.def``, two port registers 66 ps apart (``make check-scripts``)
    * - ECO scan chain trace and router marker count (``flow/eco/checks.tcl``)
      - chains intact, 0 markers
      - a bypassed chain repeater, an open SI pin, a missing report and a malformed chain line, each once by hand; not kept as cases
