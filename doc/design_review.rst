@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Static drop over 3% with point feeds at the bumps and the banks in edge rows, fed through their M4 pins.
      - serious
      - Feed each rail at the points on the M9 straps under each pad, give every bank a full M5 to M7 macro grid, and widen M8 and M9 over the bank rows.
-     - ``analyze_power_grid`` at placement with 2.5 mW a bank, then sign-off ``ir`` on the routed database
+     - ``analyze_power_grid`` at placement with 2.5 mW a bank (run G1, 2.22%), then sign-off ``ir`` on the routed database (run R5, 2.18% with each bank at its Liberty power plus 2.5 mW)
    * - 8
      - With a flush at every idle slot, three 100G ports of 1518-byte frames would end most packets on a short word.
      - minor
