@@ -26,9 +26,10 @@ export SLEW_MARGIN = 20
 # put 64 buffers on met endpoints, most of them among the west edge's pins,
 # and the router could not clear them (1,750 markers, run R5).
 export ECO_HOLD_MARGIN = 0
-# Routing every net again cost the repaired setup about 6 ps (run R5), so the
-# ECO repairs setup with room for that.
-export ECO_SETUP_MARGIN = 15
+# Routing every net again moves setup by several picoseconds either way. An
+# aim of 15 ps over (run R6) routed to -5.6 ps, worse than the aim of 0 ps
+# (run R5, -3.9 ps), so the ECO aims at 0.
+export ECO_SETUP_MARGIN = 0
 
 # ROUTING
 # M8 and M9 carry only the supply mesh.

@@ -67,4 +67,17 @@ Every check passed but slack. The remaining miss is in the packer's merge, ``u_p
 
 The project's checks passed on the ECO's database: 0 removed cells at every stage and 0.42% SLVT, the scan shift simulation (16 chains, 6,806 flops), the four-state simulation, and the clock report (port registers within 27.3 ps of the mean at SS, clock slew at most 44.9 ps at SS). Sign-off counts each bank at its Liberty power plus the 2.5 mW of the limits (8.06 mW a bank, 64.5 mW for the eight), and the drop still stays under 3%.
 
+R6: an aim of 15 ps
+--------------------
+
+The ECO was run again on the same base with setup repaired 15 ps over (commit ``f202b7a``). The repair reached +15.3 ps, and routing every net again left -5.6 ps on two endpoints by the ECO's own extraction, which matched sign-off in R5:
+
+.. code-block:: text
+
+   ECO repaired: setup SS WNS 15.3 ps TNS 0.0 ps, hold FF WNS 2.5 ps TNS 0.0 ps
+   ECO: 48 cells added, 27 resized or moved, 0 removed
+   ECO after: setup SS WNS -5.6 ps TNS -6.4 ps, hold FF WNS 3.1 ps TNS 0.0 ps
+
+The full route moves the few last paths by more than the margin, in either direction, so the margin was set back to 0 and R5 stands as the best routed database. Sign-off was stopped before it ran on R6.
+
 Not run on this database: the hand-off views (``make views``, tried on R1's database only). DRC ran on 36 of the die's 140 windows, as sign-off draws them.

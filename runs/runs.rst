@@ -113,4 +113,15 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - 4,946 cells
      - ``r5-route.rst``
 
+   * - R6
+     - ``f202b7a``, ECO only
+     - ECO on R5's base, stopped before sign-off
+     - -5.6 (ECO's own)
+     - -6.4
+     - +3.1
+     - 0
+     - not run
+     - not recorded
+     - ``r5-route.rst``
+
 ``iag_routed.png`` shows R5's routed database after the ECO (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.

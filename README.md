@@ -34,7 +34,7 @@ Not signed off. The RTL is frozen (commit `911ef7d`). Run R5 rebuilt the block f
 
 ## Open
 
-- Setup at SS, -3.9 ps on one endpoint (run R5). The ECO repaired setup to +2.2 ps before routing, and routing every net again took 6 ps back. The ECO now repairs with 15 ps of room; the block has not been rebuilt with it yet.
+- Setup at SS, -3.9 ps on one endpoint (run R5). The ECO repaired setup to +2.2 ps before routing, and routing every net again took 6 ps back. An ECO that aimed 15 ps over routed to -5.6 ps on two endpoints (run R6), so the ECO aims at 0 again. A second ECO round on the routed result, or a fix of the packer's merge-context fanout, is the next step.
 - The hand-off views were built and checked on R1's database, not yet on R5's.
 - The scan shift simulation and the four-state simulation pass. Icarus treats X optimistically, so the four-state pass is weaker than it reads.
 
