@@ -107,3 +107,8 @@ min = 300
 [[goal]]
 figure = "bench_word_latency_cycles"   # FIGURE word_latency_cycles, segment on the port to its word on the port
 max = 7
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"           # die 94.608 x 139.860 um, fixed at RTL freeze from 46% utilization
+max = 13232
