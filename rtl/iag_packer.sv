@@ -93,9 +93,7 @@ module iag_packer (
   logic         shift_low_merge;
   logic         shift_low_read;
   logic [2:0]   shift;
-  logic [511:0] rotate4;
-  logic [511:0] rotate2;
-  logic [511:0] rotated;
+  logic [511:0] rotated;                 // built per byte group in the merge slices
   logic [7:0]   used4;
   logic [7:0]   used2;
   logic [7:0]   used_rot;
@@ -238,14 +236,12 @@ module iag_packer (
   // copy of forward1 that has no other load. It differs from forward1 only in
   // flush slots, which take nothing from the rotator. An SOP on an open packet
   // at fill 0 inserts a padding lane, which moves the segment up by one lane.
+  // This shared select serves the lane masks only. The data is rotated in the
+  // merge slices.
   assign shift_low_merge = merge_context_q[0] | (merge_open_empty_q & sop_hit_q);
   assign shift_low_read = read_context[0] | (read_open_empty & sop_hit_q);
   assign shift[2:1] = forward1_grant ? merge_context_q[2:1] : read_context[2:1];
   assign shift[0] = forward1_grant ? shift_low_merge : shift_low_read;
-
-  assign rotate4 = shift[2] ? {segment_q[255:0], segment_q[511:256]} : segment_q;
-  assign rotate2 = shift[1] ? {rotate4[383:0], rotate4[511:384]} : rotate4;
-  assign rotated = shift[0] ? {rotate2[447:0], rotate2[511:448]} : rotate2;
 
   assign used4 = shift[2] ? {seg_used[3:0], seg_used[7:4]} : seg_used;
   assign used2 = shift[1] ? {used4[5:0], used4[7:6]} : used4;
@@ -349,10 +345,22 @@ module iag_packer (
   assign new_context = {new_idle, new_byte, new_err, new_open, new_fill};
 
   // MERGE REGISTER
+  // Each byte group is rotated on its own, with its own copy of the fill and
+  // open-empty bits as the select, because one set of select flops driving all
+  // 512 rotator bits sets the worst setup path. The copies are marked keep so
+  // that synthesis does not merge them back into merge_context_q.
   for (genvar group = 0; group < 8; group++) begin : g_merge_slice
     logic        gated_clk;
     logic [63:0] word_slice_q;
     logic [55:0] lane_slice_q;
+    logic [2:0]  fill_q;        // copy of merge_context_q[2:0]
+    logic        open_empty_q;  // copy of merge_open_empty_q
+    logic        shift_low;
+    logic [2:0]  shift_group;
+    logic [63:0] segment_group;
+    logic [63:0] rotate4;
+    logic [63:0] rotate2;
+    logic [63:0] rotated_group;
 
     iag_clock_gate u_gate (
       .clk         (clk),
@@ -361,6 +369,31 @@ module iag_packer (
       .gated_clk   (gated_clk)
     );
 
+    // rotation select copies
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      fill_q <= new_context[2:0];
+      open_empty_q <= new_open_empty;
+    end
+
+    assign shift_low = fill_q[0] | (open_empty_q & sop_hit_q);
+    assign shift_group[2:1] = forward1_grant ? fill_q[2:1] : read_context[2:1];
+    assign shift_group[0] = forward1_grant ? shift_low : shift_low_read;
+
+    // byte group rotation
+    for (genvar lane = 0; lane < 8; lane++) begin : g_segment_lane
+      assign segment_group[8*lane +: 8] = segment_q[64*lane + 8*group +: 8];
+    end
+
+    assign rotate4 = shift_group[2] ? {segment_group[31:0], segment_group[63:32]} : segment_group;
+    assign rotate2 = shift_group[1] ? {rotate4[47:0], rotate4[63:48]} : rotate4;
+    assign rotated_group = shift_group[0] ? {rotate2[55:0], rotate2[63:56]} : rotate2;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_rotated_lane
+      assign rotated[64*lane + 8*group +: 8] = rotated_group[8*lane +: 8];
+    end
+
+    // word and residue
     always_ff @(posedge gated_clk) begin
       for (int lane = 0; lane < 8; lane++) begin
         word_slice_q[8*lane +: 8] <= word[64*lane + 8*group +: 8];
