@@ -154,3 +154,13 @@ if {$mode eq "func"} {
   # shift sees it.
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 }
+
+# ROUTING ALLOWANCE
+# Until the wires are extracted, the calendar's read registers take 100 ps of
+# setup uncertainty on top of the clock's. Detailed routing through the entry
+# array cost these paths up to 138 ps against the global route's estimate,
+# where other endpoints lost at most 40 ps. The ECO times extracted wires and
+# sets ::iag_extracted to leave this out.
+if {$mode eq "flow" && ![info exists ::iag_extracted]} {
+  set_clock_uncertainty -setup 130 [get_pins {u_calendar.entry_read_q*/CLK u_calendar.fetched_q*/CLK}]
+}

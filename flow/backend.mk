@@ -16,12 +16,15 @@ export BANK_CLOCK_LEAD = 50
 export BANK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 
 # REPAIR
-export SETUP_SLACK_MARGIN = 0
+# Detailed routing cost endpoints outside the calendar up to 40 ps against the
+# global route's estimate, 22 ps at the fifth percentile (run R5). The calendar's
+# read registers take their own allowance in the SDC's flow mode.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 8
 export TNS_END_PERCENT = 100
-# Repair at placement and global route aims 20% under the slew limit, because
-# detailed routing took 20 pins up to 10% past it in the first routed run.
-export SLEW_MARGIN = 20
+# Repair at placement and global route aims 30% under the slew limit. At 20%,
+# detailed routing took 50 pins up to 10% past it (run R5).
+export SLEW_MARGIN = 30
 # The ECO repairs only real hold misses. With the placement margin of 8 ps it
 # put 64 buffers on met endpoints, most of them among the west edge's pins,
 # and the router could not clear them (1,750 markers, run R5).
@@ -30,6 +33,11 @@ export ECO_HOLD_MARGIN = 0
 # aim of 15 ps over (run R6) routed to -5.6 ps, worse than the aim of 0 ps
 # (run R5, -3.9 ps), so the ECO aims at 0.
 export ECO_SETUP_MARGIN = 0
+# Each round routes only the nets that it touched and is extracted again.
+export ECO_ROUNDS = 3
+export ECO_CELL_PAD = 1
+# Extracted wires need less room than the estimate before routing.
+export ECO_SLEW_MARGIN = 10
 
 # ROUTING
 # M8 and M9 carry only the supply mesh.

@@ -12,6 +12,7 @@ read_db $base/6_final.odb
 # The project's SDC is read in the flow mode rather than the base's copy, so
 # that a constraint change reaches the ECO without a rebuild.
 set ::clock_tree_built 1
+set ::iag_extracted 1
 source $::env(IAG_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -70,7 +71,10 @@ if {[llength $faults]} {
 }
 puts "ECO: [dict size $chains] scan chains traced through [llength $chain_cells] cells"
 
-# SNAPSHOT
+# ROUNDS
+# Each round repairs what the last extraction shows, places only new and
+# resized cells, and routes only the nets whose pins changed. The stage stops
+# at the first clean extraction or after ECO_ROUNDS rounds.
 remove_fillers
 
 proc cell_state {inst} {
@@ -88,112 +92,15 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+proc timing_clean {} {
+  return [expr {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 }
 
-# REPAIR
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-
-# Nets that the repair touched have lost their extracted parasitics (EST-0027)
-# until the route is extracted again.
-report_state repaired
-
-# A repair that changed no cell leaves the routed wires as they are, because
-# the router would redo pin access and a whole first pass for nothing.
-set untouched [expr {[llength [$block getInsts]] == [dict size $cells_before]}]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-    set untouched 0
-    break
-  }
-}
-
-if {$untouched} {
-  global_route -end_incremental
-  puts "ECO: the repair changed no cell, the routed wires stand"
-} else {
-  # PLACEMENT OF NEW AND RESIZED CELLS
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed {}
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      incr added
-      dict set changed $name 1
-    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
-      dict set changed $name 1
-    }
-  }
-  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-  puts "ECO: $added cells added, [expr {[dict size $changed] - $added}] resized or moved, $removed removed"
-
-  # WIRES OF CHANGED NETS
-  set ripped 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set dirty 1
-      }
-    }
-    if {$dirty} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  puts "ECO: wires of $ripped nets removed"
-
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-
-  # Routing only the touched nets left 1,750 markers among the calendar's
-  # entries, after DRT-1231 had cost a scan enable net its wires (run R5).
-  # Every signal net is therefore routed again from its global route.
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-  puts "ECO: wires of $cleared more nets removed, every signal net is routed again"
-
-  # DETAILED ROUTE
-  # On a routed block the router can stop with DRT-1231 on a pin of a net that
-  # the repair never touched. That net's wires are removed as well and routing
-  # starts again.
-  set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+# The router can stop with DRT-1231 on a pin of a net that the repair never
+# touched. That net's wires are removed as well and routing starts again.
+proc route_block {drc_report} {
+  set block [ord::get_db_block]
   file delete $drc_report
   set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
@@ -219,14 +126,136 @@ if {$untouched} {
       puts "ECO: wires of [$net getName] removed for $pin, route attempt [expr {$attempt + 1}]"
     }
   }
+  return [eco::router_markers $drc_report]
+}
 
-  set markers [eco::router_markers $drc_report]
+set rounds $::env(ECO_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[timing_clean]} {
+    puts "ECO: round $round has nothing to repair"
+    break
+  }
+
+  set cells_before {}
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+
+  # Nets that the repair touched have lost their extracted parasitics (EST-0027)
+  # until the route is extracted again.
+  report_state "round $round repaired"
+
+  set untouched [expr {[llength [$block getInsts]] == [dict size $cells_before]}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+      set untouched 0
+      break
+    }
+  }
+  if {$untouched} {
+    global_route -end_incremental
+    puts "ECO: round $round changed no cell, the routed wires stand"
+    break
+  }
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # New and resized cells keep a site clear on each side. Abutting an existing
+  # cell, they took the access points of its pins, and the router then removed
+  # a scan enable net's wires after DRT-1231 (run R5).
+  set locked {}
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {![$inst isFixed]} {
+      lappend moving [$inst getName]
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left $::env(ECO_CELL_PAD) -right $::env(ECO_CELL_PAD)
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed $name 1
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+      dict set changed $name 1
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+  puts "ECO: round $round, $added cells added, [expr {[dict size $changed] - $added}] resized or moved, $removed removed"
+
+  # WIRES OF CHANGED NETS
+  set ripped 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set dirty 1
+      }
+    }
+    if {$dirty} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  puts "ECO: round $round, wires of $ripped nets removed"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$round.rpt
+
+  # DETAILED ROUTE
+  # Every other wire stays. Should the router leave markers, every signal net
+  # is routed again from its global route, which has always converged here.
+  set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
+  set markers [route_block $drc_report]
+  if {$markers} {
+    puts "ECO: round $round left $markers router violations, every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    set markers [route_block $drc_report]
+  }
   if {$markers} {
     utl::error FLW 974 "the router left $markers violations, see $drc_report"
   }
   if {![design_is_routed]} {
     utl::error FLW 975 "the design has unrouted nets"
   }
+
+  # EXTRACTION
+  write_db $::env(OBJECTS_DIR)/6_eco_round$round.odb
+  read_parasitics $::env(OBJECTS_DIR)/6_eco_round$round.odb $::env(OBJECTS_DIR)/6_eco_round$round.spef
+  report_state "round $round routed"
 }
 
 # FILL
