@@ -101,7 +101,7 @@ A same-address read and write of a bank at one edge is never relied on. Our bank
 
 Every non-empty slot writes all eight banks for its channel, also a slot without a segment, because the idle count lives in the context. The valid bit of a channel is set at its first write and cleared by core reset. A read of a channel whose valid bit is clear returns a zero context (fill 0, closed).
 
-The one-cycle loop holds the fill and the packet-open flag (4 bits), because whether a segment is taken depends on open. It uses no adder cells: the new fill is a 3-bit table of the old fill and the lane count. The loop's cost is its fan-out to the 512 x 3 rotator selects, so the selects come from flops and buffers, never from the merge logic of the same cycle.
+The one-cycle loop holds the fill and the packet-open flag (4 bits), because whether a segment is taken depends on open. It uses no adder cells: the new fill is a 3-bit table of the old fill and the lane count. The loop's cost is its fan-out to the 512 x 3 rotator selects, so the selects come from flops and buffers, never from the merge logic of the same cycle. Each of the eight merge slices keeps its own copy of the fill and open-empty flops and rotates its own byte of every lane, so one select flop drives one slice's 64 x 3 multiplexers and no more.
 
 Context
 -------
@@ -279,3 +279,38 @@ The RTL is frozen. Every later change to it needs a reason from a report, a revi
 The last change before freeze came from the first routed run, which missed setup at SS by 115 ps from the active bank flag through the calendar's read multiplexers (run R1). Splitting each bank's multiplexer into a pointer and an index tree closed the path after the clock tree, but doubled the calendar's wiring where it is densest, and global route overflowed (run R2). The fix that stands keeps one tree per bank and moves the bank choice in front of flops: each bank's row and column selects are registered one cycle ahead, and the register bridge waits one more cycle for a calendar read. It adds 48 flops and 459 cells, and the same placement and route settings then give +3.1 ps of setup at SS and 0 overflow at global route (run R4).
 
 The outline is fixed from the frozen netlist with scan flops at 46% starting utilization (45.9% as sized): a core of 90.288 x 135.540 um inside a die of 94.608 x 139.860 um, 1.50:1 with west and east as the long edges.
+
+One change came after freeze. The routed block's worst setup path ran from the merge register's fill bit 1 through the whole rotator, 23 and then 63 loads (run R5), so each merge slice now holds its own copy of the rotation selects (32 flops).
+
+Repair margins
+--------------
+
+Repair before detailed routing times wires from the global route's estimate, and extraction of the routed block reads them differently. The shift was measured on run R5 at SS for the 20,086 worst setup endpoints, extracted slack against the estimate at global route on the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst
+     - 1st percentile
+     - 5th percentile
+     - Median
+   * - calendar read registers (40)
+     - -138.5 ps
+     - -138.5 ps
+     - -127.0 ps
+     - -0.3 ps
+   * - every other endpoint (20,046)
+     - -64.5 ps
+     - -39.0 ps
+     - -22.3 ps
+     - +2.5 ps
+
+The calendar's ``entry_read_q`` and ``fetched_q`` registers lost up to 138 ps, 16 of them more than 40 ps. Their paths cross the densest part of the entry array, where the extracted load of a stage came out 20 to 35% above the estimate. Elsewhere the worst losses, 50 to 65 ps, were on the packer's merge slices behind the shared rotation select, which the select copies now shorten. The estimate's total wire capacitance was within 1% of the extraction's over the whole block, so the margin is set by place rather than by a scale on the wire model:
+
+- Until extraction, the flow mode of the SDC gives the calendar's read registers 100 ps more setup uncertainty (130 ps in all).
+- Repair at placement, after the tree and at global route keeps 20 ps of setup margin for every other endpoint, about the 5th percentile of the shift.
+- Repair aims 30% under the slew limit. At 20%, 50 pins ended up to 10% over the limit after routing.
+- The ECO works on extracted wires, so it leaves the calendar allowance out, repairs to 0 ps and aims 10% under the slew limit.
+
+Hold moved by at most 9 ps between the two (5th percentile 2.8 ps), inside the 8 ps hold margin of repair but for a few endpoints, which the ECO repairs.

@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63 V, 100 C) unless the column says otherwise, with scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty in. Before the clock tree, clocks are ideal. The records beside this table give the cause and the fix of every run that decided something.
+Each row is one run of the flow or of the sign-off command. Area is the standard-cell area in um2, except for P1 (core area) and R4 (placed design area, banks included). Slack is at SS (0.63 V, 100 C) unless the column says otherwise, with scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty in. Before the clock tree, clocks are ideal. The records beside this table give the cause and the fix of every run that decided something.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 14 10 10 8 10 8 12 10
+   :widths: 8 10 14 10 10 8 10 8 10 10 10
 
    * - Run
      - Commit
@@ -16,6 +16,7 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - Overflow
      - DRC
      - Area (um2)
+     - Cells
      - Record
    * - S1
      - ``5eeafcc``
@@ -25,7 +26,8 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      -
      -
      -
-     - 5,020 cells
+     - 5,020
+     - 22,300 at synthesis
      - ``s1-synthesis.rst``
    * - P0
      - ``af3f33b``
@@ -36,6 +38,7 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - not run
      - not run
      - not recorded
+     - not recorded
      - ``p0-placement-sdc.rst``
    * - P1
      - ``5eeafcc``
@@ -45,11 +48,13 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - not run
      - 0
      - not run
-     - 12,106 core
+     - 12,106
+     - not recorded
      - ``p1-placement.rst``
    * - G1
      - ``4d6209a``
      - drop at placement
+     -
      -
      -
      -
@@ -66,7 +71,8 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - -28.3
      - 0
      - 0
-     - 4,823 cells
+     - 4,823
+     - not recorded
      - ``r1-route.rst``
 
    * - R2
@@ -77,6 +83,7 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - +7.1 at the tree
      - 297
      - not run
+     - not recorded
      - not recorded
      - ``r2-route.rst``
 
@@ -89,6 +96,7 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - 0
      - not run
      - not recorded
+     - not recorded
      - ``r3-global-route.rst``
 
    * - R4
@@ -99,7 +107,8 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - +7.4
      - 0
      - not run
-     - 5,964 placed
+     - 5,964
+     - 22,759 at synthesis
      - ``r4-global-route.rst``
 
    * - R5
@@ -110,7 +119,8 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - +3.0
      - 0
      - 0
-     - 4,946 cells
+     - 4,946
+     - 33,619 routed
      - ``r5-route.rst``
 
    * - R6
@@ -121,6 +131,7 @@ Each row is one run of the flow or of the sign-off command. Slack is at SS (0.63
      - +3.1
      - 0
      - not run
+     - not recorded
      - not recorded
      - ``r5-route.rst``
 
