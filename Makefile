@@ -106,6 +106,30 @@ check-scripts: platform
 	  $(OPENROAD) -exit -no_init -no_splash scripts/clock_report.tcl || status=1; \
 	expect_failure four_state_unreset "is X or Z" \
 	  $(PYTHON_EXE) scripts/four_state.py --rtl $(CASES)/four_state_unreset.sv --work $(CHECKS_OUT)/cases/four_state_unreset || status=1; \
+	expect_failure views_late_arc "typical q clock_to_output rise: model" \
+	  $(VIEW_CASE) MODEL_LIB=$(CASES)/views_tiny_late_q.lib sta -no_splash -exit flow/views/check_models.tcl || status=1; \
+	expect_failure views_no_setup_arc "typical d: the model has no setup arc" \
+	  $(VIEW_CASE) MODEL_LIB=$(CASES)/views_tiny_no_setup.lib sta -no_splash -exit flow/views/check_models.tcl || status=1; \
+	expect_failure views_missing_model "views_tiny_typical.lib is missing" \
+	  $(VIEW_CASE) MODEL_LIB=$(CASES)/views_tiny_typical.lib sta -no_splash -exit flow/views/check_models.tcl || status=1; \
+	expect_failure views_partial_spef "5 of 6 nets have no parasitics" \
+	  $(VIEW_CASE) MODEL_LIB=$(CASES)/views_tiny_late_q.lib SPEF=$(CASES)/views_tiny_partial.spef \
+	  sta -no_splash -exit flow/views/check_models.tcl || status=1; \
+	expect_failure pin_order_west_on_north "seg_valid is on the north edge" \
+	  DESIGN_FILE=$(CASES)/pin_order_west_on_north.def PINS_DIR=$(CHECKS_OUT)/cases/pin_order_west_on_north \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/pin_order.tcl || status=1; \
+	expect_failure pin_order_no_pin "seg_valid has no pin" \
+	  DESIGN_FILE=$(CASES)/pin_order_no_pin.def PINS_DIR=$(CHECKS_OUT)/cases/pin_order_no_pin \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/pin_order.tcl || status=1; \
+	expect_failure eco_cut_chain "SI of flop_1 at position 1 is not reached" \
+	  ECO_CHECK=chains DESIGN_FILE=$(CASES)/eco_cut_chain.def CHAINS=$(CASES)/eco_cut_chain.chains \
+	  $(OPENROAD) -exit -no_init -no_splash $(CASES)/eco_checks.tcl || status=1; \
+	expect_failure eco_unparsed_chains "unparsed line" \
+	  ECO_CHECK=chains DESIGN_FILE=$(CASES)/eco_cut_chain.def CHAINS=$(CASES)/eco_unparsed.chains \
+	  $(OPENROAD) -exit -no_init -no_splash $(CASES)/eco_checks.tcl || status=1; \
+	expect_failure eco_router_markers "the router left 2 violations" \
+	  ECO_CHECK=markers REPORT=$(CASES)/eco_router_markers.rpt \
+	  $(OPENROAD) -exit -no_init -no_splash $(CASES)/eco_checks.tcl || status=1; \
 	exit $$status
 
 # SIGN-OFF
@@ -264,9 +288,27 @@ VIEW_FILES := iag.gds iag.lef iag.v iag_power.v iag_func.sdc iag_shift.sdc \
 	$(foreach corner,slow typical fast,iag_$(corner).lib iag_$(corner).spef)
 VIEW_RUN = $(ORFS) $(DONT_USE) FLOW_VARIANT=eco run DESIGN_FILE=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_OUT)
 
-.PHONY: views
+# The model check runs in OpenSTA outside the flow, so it takes each corner's
+# cell Liberty from the platform's variables.
+corner_libs = $(shell $(ORFS) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //')
+check_model = CELL_LIBS="$(call corner_libs,$(2))" VIEW_CORNER=$(1) NETLIST=$(VIEWS_OUT)/iag.v \
+	MODEL_LIB=$(VIEWS_OUT)/iag_$(1).lib SPEF=$(VIEWS_OUT)/iag_$(1).spef SDC=$(abspath constraints/iag.sdc) \
+	sta -no_splash -exit flow/views/check_models.tcl > $(CHECKS_OUT)/views_$(1).log 2>&1
+
+# The bad cases of the model check take two of the kit's typical libraries.
+VIEW_CASE_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib)
+VIEW_CASE = CELL_LIBS="$(VIEW_CASE_LIBS)" VIEW_CORNER=typical VIEW_TOP=views_tiny VIEW_PORTS="d q" \
+	NETLIST=$(CASES)/views_tiny.v SPEF=$(CASES)/views_tiny.spef SDC=$(CASES)/views_tiny.sdc
+
+.PHONY: views views-only check-models
 
 views: eco
+	$(MAKE) --no-print-directory views-only
+	$(MAKE) --no-print-directory pin-order
+
+# The views of the ECO database as it stands, without a run of the flow.
+views-only:
+	@test -s $(ECO_RESULTS)/6_final.odb || { echo "FAIL views: no database $(ECO_RESULTS)/6_final.odb"; exit 1; }
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT) $(CHECKS_OUT)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_OUT)/iag.gds
@@ -282,7 +324,35 @@ views: eco
 	  test -s $(VIEWS_OUT)/$$file || { echo "FAIL views: $(VIEWS_OUT)/$$file is missing or empty"; status=1; }; \
 	done; \
 	exit $$status
-	VIEWS_DIR=$(VIEWS_OUT) sta -no_splash -exit flow/views/check_models.tcl 2>&1 | tee $(CHECKS_OUT)/views.log
+	@$(MAKE) --no-print-directory check-models
+
+# One OpenSTA session for each corner, all three at once.
+check-models:
+	@mkdir -p $(CHECKS_OUT)
+	@$(call check_model,slow,WC) & slow=$$!; \
+	$(call check_model,typical,TC) & typical=$$!; \
+	$(call check_model,fast,BC) & fast=$$!; \
+	status=0; \
+	for corner in slow typical fast; do \
+	  wait $${!corner} || status=1; \
+	  grep -h "^PASS\|^FAIL" $(CHECKS_OUT)/views_$$corner.log \
+	    || { echo "FAIL views: no verdict in $(CHECKS_OUT)/views_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# PIN ORDER
+# One file for each edge of the block, from the ECO database as it stands.
+# The copies in doc/pins are these files, taken with cp after the release run.
+PINS_OUT := $(FLOW_WORK)/pins
+
+.PHONY: pin-order
+
+pin-order:
+	@test -s $(ECO_RESULTS)/6_final.odb || { echo "FAIL pin order: no database $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	rm -rf $(PINS_OUT)
+	mkdir -p $(PINS_OUT) $(CHECKS_OUT)
+	DESIGN_FILE=$(ECO_RESULTS)/6_final.odb PINS_DIR=$(PINS_OUT) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/pin_order.tcl 2>&1 | tee $(CHECKS_OUT)/pin_order.log
 
 # SIGN-OFF OF THE ROUTED BLOCK
 # Rebuilds the level from the RTL to GDS, then runs the project's own
@@ -295,5 +365,6 @@ signoff: eco
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory pin-order || status=1; \
 	$(SIGNOFF) --out build/signoff/iag -j $(SIGNOFF_CORES) || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ The block is handed over as one hard macro, ``iag``, routed flat on ASAP7. Its s
 Views
 -----
 
-``make views`` builds the routed block (``make final``) and then writes every view from the final database into ``build/flow/views/``, or into ``views/`` under ``FLOW_WORK`` where that is set. The folder is emptied first. The target fails if a view is missing or empty, or if the check of the Liberty models below finds a fault. The logs of its OpenROAD sessions are ``views_*.log`` in the flow's log folder.
+``make views`` builds the routed block and its ECO (``make eco``) and then writes every view from the ECO database into ``build/flow/views/``, or into ``views/`` under ``FLOW_WORK`` where that is set. The folder is emptied first. The target fails if a view is missing or empty, or if the check of the Liberty models below finds a fault. The logs of its OpenROAD sessions are ``views_*.log`` in the flow's log folder. ``make views-only`` writes and checks the views from the ECO database as it stands, without running the flow, and ``make check-models`` repeats only the check.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,38 @@ Views
 
 Each model is written in an OpenROAD session of its own, in which only that corner's cell Liberty and the bank view are loaded. With several corners loaded in one session, ``write_timing_model`` gives the fast model the slow corner's clock-to-output, which would hide hold misses at the top. The session extracts the parasitics, reads ``constraints/iag.sdc`` in the ``func`` mode with ``IAG_SDC_VIEWS=1`` and propagated clocks, and calls ``write_timing_model``. The switch leaves out ``set_driving_cell`` and ``set_load``, because ``write_timing_model`` would count the port driver's delay into every arc. The SDC refuses the switch when a sign-off mode is named. The supply ports, which ``write_timing_model`` lists as signal inputs, are removed from the models, as in the kit's own macro views.
 
-The check then reads the three models in OpenSTA. Each model must have clock-to-output and setup arcs on ``core_clk`` and on ``hclk``, and a clock-to-output arc on every output. Through a wrapper with one instance of the block, the fast corner's clock-to-output on ``word_valid`` and on ``ahb_hreadyout`` must be more than 10% under the slow corner's, and the typical one must lie between them. Its log is ``checks/views.log`` under ``FLOW_WORK``.
+Model check
+~~~~~~~~~~~
+
+Each model is compared with flat timing of ``iag.v`` and the SPEF of its own corner, in one OpenSTA session for each corner. The model is timed through a wrapper that holds one instance of it, and the netlist under ``constraints/iag.sdc`` in the ``func`` mode with ``IAG_SDC_VIEWS=1``, as the model was written. ``write_timing_model`` leaves derates, port delays and port loads out of the arcs, and clock uncertainty has no part in them, so both sides are timed without these. Both sides then take the sign-off SDC's port driver (``BUFx4_ASAP7_75t_R``) on every input and its 5 fF load on every output, and each compared port a delay of 0 against the clock of its arc. The figure for a rising and for a falling edge at the port is:
+
+- for an output, its arrival after the launching edge at the clock port, which the model gives as its clock-to-output arc
+- for an input, its latest arrival before the capturing edge that still meets setup, which the model gives as its setup arc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Clock-to-output
+     - Setup
+   * - west
+     - ``grant_valid``, ``grant_chan[0]`` to ``grant_chan[5]``, ``egr_out[0]``, ``egr_out[575]``
+     - ``seg_valid``, ``seg_data[0]``, ``seg_data[511]``
+   * - east
+     - ``word_valid``, ``word_data[0]``, ``word_data[511]``, ``word_d1_err``
+     - ``egr_in[0]``, ``egr_in[575]``
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hrdata[0]``, ``ahb_hresp``
+     - ``ahb_hsel``, ``ahb_hwdata[0]``, ``ahb_hwdata[9]``
+   * - south
+     - ``scan_out[0]``
+     - none in the ``func`` mode
+
+The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,072 nets without parasitics on run R5's database. Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
+
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On run R5's database these differences reach 7.7 ps at the slow corner (``word_valid``, where the model is early), 7.4 ps at the typical corner and 7.2 ps at the fast corner. We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+
+The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
 Clocks and modes
 ----------------
@@ -123,6 +154,31 @@ Pins
 
 The ``seg_data`` pins on the west edge and the ``word_data`` pins on the east edge follow the datapath's slice order from south to north, and each slice also carries nine bits of the egress bus.
 
+Pin order files
+~~~~~~~~~~~~~~~
+
+The position of every signal pin is listed in ``doc/pins/``, one file for each edge: ``iag_west.txt`` for the MAC cluster, ``iag_east.txt`` for the ingress pipe and the egress bus, ``iag_north.txt`` for the AHB fabric and ``iag_south.txt`` for the clocks, resets, scan and test ports. ``make pin-order`` writes them from the ECO database into ``build/flow/pins/``, or into ``pins/`` under ``FLOW_WORK`` where that is set, and ``make views`` writes them as well. The committed copies are taken from there with ``cp``, and the sign-off check of rebuilt views fails when they differ from the files written from the signed-off layout.
+
+The first line of a file says that it is generated, and the next two give the edge, the pin count and the columns. Every further line is one pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - port
+     - Port name without the bit index
+   * - bit
+     - Bit index, or ``-`` for a single-bit port
+   * - layer
+     - Metal layer of the pin
+   * - offset
+     - Position of the pin's centre along the edge in um, from the die's south-west corner
+   * - width
+     - Pin width along the edge in um
+
+West and east pins are listed from south to north, and north and south pins from west to east. The script decides each pin's edge from its shape, and fails when a pin lies on an edge other than the one its port group belongs to, touches no edge or two edges, or when a port has no pin.
+
 Power
 -----
 
@@ -141,7 +197,7 @@ Known limits
 ------------
 
 - The block is not signed off until the README says so. The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items.
-- The banks have a typical view only. All three models time them by that view, with the 10% derate of the SDC.
+- The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
 - Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata`` bits 6, 7 and 10 to 31.
 - The models hold no power or leakage data and no supply pins. Their cell area is the area of the block's cells, not of its outline.
