@@ -36,6 +36,7 @@ export ECO_SETUP_MARGIN = 0
 # Each round routes only the nets that it touched and is extracted again.
 export ECO_ROUNDS = 3
 export ECO_CELL_PAD = 1
+export ECO_INCREMENTAL_ROUTE = 0
 # Extracted wires need less room than the estimate before routing.
 export ECO_SLEW_MARGIN = 10
 

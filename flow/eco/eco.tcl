@@ -233,12 +233,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_$round.rpt
 
   # DETAILED ROUTE
-  # Every other wire stays. Should the router leave markers, every signal net
-  # is routed again from its global route, which has always converged here.
+  # With ECO_INCREMENTAL_ROUTE set, every other wire stays. The router then
+  # starts from the markers that it finds in the reloaded routed database
+  # (341 on R5's base, where it had reported none), and it stood at 2,610
+  # after its first pass (a trial on that base, see run R7), so by default every signal net is routed
+  # again from its global route, which has always converged here.
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
-  set markers [route_block $drc_report]
-  if {$markers} {
-    puts "ECO: round $round left $markers router violations, every signal net is routed again"
+  set markers -1
+  if {$::env(ECO_INCREMENTAL_ROUTE)} {
+    set markers [route_block $drc_report]
+  }
+  if {$markers != 0} {
+    puts "ECO: round $round, every signal net is routed again"
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
