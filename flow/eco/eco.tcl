@@ -235,9 +235,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # DETAILED ROUTE
   # With ECO_INCREMENTAL_ROUTE set, every other wire stays. The router then
   # starts from the markers that it finds in the reloaded routed database
-  # (341 on R5's base, where it had reported none), and it stood at 2,610
-  # after its first pass (a trial on that base, see run R7), so by default every signal net is routed
-  # again from its global route, which has always converged here.
+  # (341 on R5's base, where it had reported none), and a trial on that base
+  # stood at 2,610 after the first pass (see run R7). By default every signal
+  # net is therefore routed again from its global route, which has always
+  # converged here.
   set drc_report $::env(REPORTS_DIR)/6_eco_drc_$round.rpt
   set markers -1
   if {$::env(ECO_INCREMENTAL_ROUTE)} {
