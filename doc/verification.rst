@@ -56,7 +56,7 @@ Results
      - Run
    * - ``signoff`` bench, 12 runs
      - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3
-     - ``--only lock,design,bench,mutants,coverage`` at commit ``911ef7d`` (RTL freeze)
+     - ``--only lock,design,bench,mutants,coverage`` at commit ``911ef7d`` (RTL freeze), and again with the same figures at ``fc65873`` (select copies)
    * - ``signoff`` coverage
      - lines 99.5%, branches 99.4%
      - same run
@@ -65,6 +65,8 @@ Results
      - same run
 
 The one survivor is ``u_regs.g_counter[2].count_q[9]`` stuck at 1 in the carry into the top nibble of ``DROP_SLOT_COUNT``. It changes the count only when the low 28 bits are all ones but bit 9, so it needs over 2^28 drops, which no run of the bench can reach. The ``errors`` run drives the counter through its lower carries instead.
+
+No mutant of the sign-off's set falls on the merge slices' select copies. With one copy's fill bit 1 forced to 0 in a local build, the forwarding and random runs failed on ``word_data``, and the workload run still passed.
 
 Layout checks
 -------------

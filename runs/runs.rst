@@ -135,4 +135,16 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - not recorded
      - ``r5-route.rst``
 
+   * - R7
+     - ``8f31622`` flow, ``5c88e40`` ECO
+     - routed base, ECO started
+     - +5.0 (extracted, before the ECO)
+     - 0
+     - +2.4
+     - 0
+     - 0 router violations
+     - 5,038
+     - 33,541 routed
+     - ``r7-route.rst``
+
 ``iag_routed.png`` shows R5's routed database after the ECO (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.
