@@ -68,7 +68,24 @@ The ECO with incremental routing (commit ``8f31622``) was tried on R5's base bef
 
 ``drt::check_drc`` on R5's routed database, reloaded in a new session, reports 341 markers (201 end-of-line keep-out, 59 corner spacing, 41 metal spacing, 9 minimum width on slivers of 18 x 15 nm) where the router had closed with 0. The incremental route starts from these, so every round of the ECO now routes every signal net again unless ``ECO_INCREMENTAL_ROUTE`` is set. The trial was stopped after that pass. Where the markers come from was not settled.
 
+ECO rounds
+----------
+
+The first round's ``repair_design`` found 8 slew violations and put 4 buffers on them. Every signal net was then routed again (30 minutes on 14 threads, 0 router violations), and the extraction read:
+
+.. code-block:: text
+
+   ECO before: setup SS WNS 5.0 ps TNS 0.0 ps, hold FF WNS 2.4 ps TNS 0.0 ps
+   ECO before: 0 setup and 0 hold endpoints failing, 36 slew and 0 capacitance violations
+   ECO: round 1, 4 cells added, 0 resized or moved, 0 removed
+   ECO round 1 routed: setup SS WNS 2.3 ps TNS 0.0 ps, hold FF WNS 0.8 ps TNS 0.0 ps
+   ECO round 1 routed: 0 setup and 0 hold endpoints failing, 41 slew and 0 capacitance violations
+   [INFO RSZ-0034] Found 4 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+
+Setup and hold stayed met through the full reroute, but the slew misses grew from 36 to 41 pins. ``repair_design`` counts far fewer violations on the extracted select nets than the timer does, so it buffers them too little. The second round added one buffer and was routing again when the session's time ran out. The slew misses are therefore a class of their own. They should be closed in the base flow, where the select buffers' fanout can be limited before placement, rather than by the ECO.
+
 Not run
 -------
 
-The whole sign-off, the views and the release were not run on R7. The ECO's first round was routing when this record was written.
+The whole sign-off, the views and the release were not run on R7, and the ECO's second round did not finish.

@@ -137,10 +137,10 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
 
    * - R7
      - ``8f31622`` flow, ``5c88e40`` ECO
-     - routed base, ECO started
-     - +5.0 (extracted, before the ECO)
+     - ECO round 1 of 3, stopped
+     - +5.0 base, +2.3 after round 1 (extracted)
      - 0
-     - +2.4
+     - +2.4 base, +0.8 after round 1
      - 0
      - 0 router violations
      - 5,038

@@ -12,7 +12,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 Not signed off. The RTL was frozen at commit `911ef7d`, and one change followed from run R5's setup report: each merge slice of the packer now keeps its own copy of the rotation selects (commit `fc65873`). Run R5 rebuilt the block from the frozen commit to GDS, repaired it by the ECO stage and passed every check of the whole `signoff run` but slack: setup at SS missed by 3.9 ps on one endpoint in the packer's merge. That miss stands in `signoff/pending`, and R5's database is the best one that sign-off has judged, though its RTL is now one change behind.
 
-Run R7 built the current RTL with repair margins derived from R5's global-route to extraction shift (plan, section Repair margins). Its routed base meets setup (+5.0 ps at SS) and hold (+2.4 ps at FF) before any ECO, with 36 pins over the slew limit on the calendar's select nets. Its ECO and sign-off had not finished when these figures were taken, so the table below still gives R5 where R7 has no figure. The design is flat, so there is no flat-timing check across levels.
+Run R7 built the current RTL with repair margins derived from R5's global-route to extraction shift (plan, section Repair margins). Its routed base meets setup (+5.0 ps at SS) and hold (+2.4 ps at FF) before any ECO, with 36 pins over the slew limit on the calendar's select nets. After the ECO's first round, setup was +2.3 ps and hold +0.8 ps, but 41 pins were over the slew limit, because the ECO's slew repair sees too few of them. The second round and sign-off did not finish, so the table below still gives R5 where R7 has no figure. The design is flat, so there is no flat-timing check across levels.
 
 | Target | Requirement | Measured | Commit and run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Run R7 built the current RTL with repair margins derived from R5's global-route 
 | Size | about 48,000 instances, `CAL_DEPTH` 64 to 128 | 22,755 cells at synthesis with `CAL_DEPTH` 128, 33,541 cells routed | `8f31622`, run R7 |
 | core_clk at SS | 1.0 GHz | -3.9 ps after the ECO, 1 endpoint (sign-off); +5.0 ps on the routed base before the ECO (the ECO's extraction) | `25da017`, run R5; `8f31622`, run R7 |
 | Hold, every mode and corner | 0 ps | +3.0 ps (FF) | `25da017`, run R5 |
-| Slew, capacitance | 0.32 ns | no pin over after the ECO (R5); 36 pins over on R7's routed base | `25da017`, run R5; `8f31622`, run R7 |
+| Slew, capacitance | 0.32 ns | no pin over after the ECO (R5); 36 pins over on R7's routed base, 41 after its first ECO round | `25da017`, run R5; `8f31622` and `5c88e40`, run R7 |
 | Port-register skew | 30 ps | 27.3 / 20.4 ps from the mean at SS / TT | `25da017`, run R5 |
 | Clock slew | 60 ps | 44.9 ps at SS | `25da017`, run R5 |
 | Router violations, DRC, LVS | none | 0, pass, pass | `25da017`, run R5 |
@@ -36,7 +36,7 @@ Run R7 built the current RTL with repair margins derived from R5's global-route 
 
 ## Open
 
-- Sign-off of the current RTL. R7's routed base meets setup and hold before the ECO. Its ECO (slew repair on the calendar's select nets, then every signal net routed again) and the whole sign-off were not finished, so the block is not signed off and `signoff/pending` still holds R5's setup miss.
+- Sign-off of the current RTL. R7's routed base meets setup and hold before the ECO, and still did after the ECO's first round (+2.3 ps, +0.8 ps), but 41 pins on the calendar's select nets (eight BUFx8 nets of 50 or more loads) are over the slew limit. They need a fix in the base flow. The whole sign-off of R7 was not run, so the block is not signed off and `signoff/pending` still holds R5's setup miss.
 - The ECO routes every signal net again in each round, which moves the last paths by about 6 ps either way (R5, R6). Routing only the touched nets (`ECO_INCREMENTAL_ROUTE=1`) stops on DRT-1231 and then stands at 2,610 router markers, starting from 341 markers that a reloaded routed database shows although the router had closed at 0 (run R7's record).
 - Release 1.0 has not been made. The hand-off views, the model check and the pin order files were built from R5's database only (`doc/pins/`), and the pin order must be taken again from the release database.
 - The scan shift simulation and the four-state simulation pass. Icarus treats X optimistically, so the four-state pass is weaker than it reads.
