@@ -155,6 +155,17 @@ if {$mode eq "func"} {
   set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 }
 
+# FANOUT
+# Until the wires are extracted, repair keeps every net to at most 24 loads.
+# The calendar's column selects carried up to 52 loads across 22 x 37 um of the
+# entry array: routed, the wire took their slew from 97 ps at the driver to
+# 371 ps at the far load, where the global route's estimate gave 128 ps (run
+# R7). Smaller groups keep each select net short enough that the estimate's
+# error stays inside the slew margin.
+if {$mode eq "flow" && ![info exists ::iag_extracted]} {
+  set_max_fanout 24 [current_design]
+}
+
 # ROUTING ALLOWANCE
 # Until the wires are extracted, the calendar's read registers take 100 ps of
 # setup uncertainty on top of the clock's. Detailed routing through the entry
