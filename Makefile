@@ -276,7 +276,7 @@ clock-report: cts
 	for corner in slow typical fast; do \
 	  CORNER=$$corner DESIGN_FILE=$(CLOCK_DATABASE) $(OPENROAD) -exit -no_init -no_splash scripts/clock_report.tcl \
 	    > $(BACKEND_OUT)/clock_report_$$corner.log 2>&1 || status=1; \
-	  grep -h "^core_clk at\|^port registers\|^clock slew\|^bank clock\|^FAIL\|^PASS" $(BACKEND_OUT)/clock_report_$$corner.log; \
+	  grep -h "^core_clk at\|^hclk at\|^port registers\|^clock slew\|^bank clock\|^FAIL\|^PASS" $(BACKEND_OUT)/clock_report_$$corner.log; \
 	done; \
 	exit $$status
 

@@ -81,6 +81,16 @@ if {$buffers == 0} {
 }
 puts [format "core_clk at %s: %d registers, mean arrival %.1f ps, %d tree cells" $corner [dict size $pins] $mean $buffers]
 
+# The AHB clock's insertion delay is reported for the integration notes.
+if {[llength [get_clocks -quiet hclk]]} {
+  lassign [::clock_arrival::measure hclk] - hclk_pins hclk_means
+  if {![dict size $hclk_means]} {
+    fail "hclk has no propagated arrival at its registers (no tree)"
+  }
+  puts [format "hclk at %s: %d registers, mean arrival %.1f ps" $corner [dict size $hclk_pins] \
+    [expr {[lindex [dict values $hclk_means] 0] * $ps}]]
+}
+
 # PORT REGISTERS
 # Registers on a path from an input port or to an output port, clocks and scan
 # controls aside, against the mean of every core_clk register.
