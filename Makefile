@@ -2,7 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 export FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# The flow repeats exactly only at the same thread count, so the count of the
+# sign-off run is the default.
+NUM_CORES ?= 7
 OPENROAD ?= openroad
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
