@@ -74,9 +74,9 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
      - ``scan_out[0]``
      - none in the ``func`` mode
 
-The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,072 nets without parasitics on run R5's database. Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
+The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,095 nets without parasitics on the release database (run R8). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On run R5's database these differences reach 7.7 ps at the slow corner (``word_valid``, where the model is early), 7.4 ps at the typical corner and 7.2 ps at the fast corner. We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R8) these differences reach 6.4 ps at the slow corner, 8.0 ps at the typical corner and 7.1 ps at the fast corner, each on the setup arc of ``ahb_hwdata[0]``, where the model is early. On run R5's database they reached 7.7 ps (``word_valid``). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
@@ -96,9 +96,53 @@ Clocks and modes
      - 250 MHz
      - The AHB slave and its side of the register bridge
 
-The two clocks are asynchronous. The register bridge is the only crossing inside the block, and every path across it is bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency``, with hold false. Both clocks must run during a reset. The minimum reset lengths are given in the interface specification, section Resets.
+The two clocks are asynchronous. The register bridge is the only crossing inside the block, and every path across it is bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency``, with hold false. Both clocks must run during a reset, and the resets may come in any order and overlap. The minimum reset lengths, from the interface specification, section Resets:
 
-The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``core_rst_n``
+     - 24 ``core_clk`` cycles and 6 ``hclk`` cycles
+   * - ``hresetn``
+     - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
+
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R8, ``func`` mode, extracted wires) they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean register arrival (ps)
+     - Model's clock tree path, min to max (ps)
+   * - ``core_clk``
+     - slow
+     - 342.9
+     - 199.5 to 346.2
+   * - ``core_clk``
+     - typical
+     - 251.5
+     - 155.6 to 264.1
+   * - ``core_clk``
+     - fast
+     - 201.3
+     - 129.8 to 219.0
+   * - ``hclk``
+     - slow
+     - 200.7
+     - 141.4 to 169.1
+   * - ``hclk``
+     - typical
+     - 148.2
+     - 113.4 to 133.4
+   * - ``hclk``
+     - fast
+     - 120.2
+     - 96.7 to 112.3
+
+The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,772 ``core_clk`` and 66 ``hclk`` registers. The port registers of ``core_clk`` lie within 30.5 ps of its mean at the slow corner, 23.2 ps at the typical and 19.3 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
 
 .. list-table::
    :header-rows: 1
@@ -131,26 +175,35 @@ Pins
    :header-rows: 1
 
    * - Edge
+     - Pins
      - Layers
      - Ports
    * - west
-     - M4, M6
+     - 1,112
+     - 556 on M4, 556 on M6
      - ``seg_*``, ``grant_*``, ``egr_out``
    * - east
-     - M4, M6
+     - 1,141
+     - 571 on M4, 570 on M6
      - ``word_*``, ``egr_in``
    * - north
+     - 93
      - M5
      - ``ahb_*``
    * - south, west half
+     - 38 on the whole edge
      - M5
      - ``core_clk``, ``hclk``, ``core_rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``
    * - south, east half
+     -
      - M5
      - ``scan_out``
    * - inside the outline
+     -
      - M9
      - ``VDD``, ``VSS``
+
+The counts are those of the pin order files.
 
 The ``seg_data`` pins on the west edge and the ``word_data`` pins on the east edge follow the datapath's slice order from south to north, and each slice also carries nine bits of the egress bus.
 
@@ -184,7 +237,7 @@ Power
 
 ``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
 
-The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads. A top that feeds the block in another way must repeat the drop analysis with its own sources.
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R8) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.7 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
 
 Placement
 ---------
@@ -196,7 +249,7 @@ Nothing of the top may route across the block, because the abstract obstructs M1
 Known limits
 ------------
 
-- The block is not signed off until the README says so. The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items.
+- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Release 1.0 is signed off, with the port registers of ``core_clk`` 0.5 ps outside the project's own 30 ps target at the slow corner.
 - The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
 - Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata`` bits 6, 7 and 10 to 31.

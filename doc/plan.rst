@@ -311,6 +311,7 @@ The calendar's ``entry_read_q`` and ``fetched_q`` registers lost up to 138 ps, 1
 - Until extraction, the flow mode of the SDC gives the calendar's read registers 100 ps more setup uncertainty (130 ps in all).
 - Repair at placement, after the tree and at global route keeps 20 ps of setup margin for every other endpoint, about the 5th percentile of the shift.
 - Repair aims 30% under the slew limit. At 20%, 50 pins ended up to 10% over the limit after routing.
-- The ECO works on extracted wires, so it leaves the calendar allowance out, repairs to 0 ps and aims 10% under the slew limit.
+- Until extraction, the flow mode of the SDC limits every net to 24 loads. Run R7 met setup and hold on its routed base with the margins above, but 36 pins were over the slew limit, all on two of the calendar's column-select nets, with 52 and 49 loads spread over about 22 x 37 um of the entry array. Their slew was 97 ps at the driver and 371 ps at the farthest load once extracted, against 128 ps in the global route's estimate. The estimate misses the routed wire's resistance on such wide nets by several times, so no slew margin covers them. A net of at most 24 loads spans about half the distance, and its wire delay falls with the square of it.
+- The ECO works on extracted wires, so it leaves the calendar allowance and the fanout limit out, repairs to 0 ps and aims 10% under the slew limit.
 
 Hold moved by at most 9 ps between the two (5th percentile 2.8 ps), inside the 8 ps hold margin of repair but for a few endpoints, which the ECO repairs.

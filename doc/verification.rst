@@ -71,32 +71,37 @@ No mutant of the sign-off's set falls on the merge slices' select copies. With o
 Layout checks
 -------------
 
-The project's own checks of the routed block, with their results in run R5:
+The project's own checks of the routed block, with their results in run R8 (the clock report with the script of commit ``db12a18`` on R8's database):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result in R5
+     - Result in R8
      - Bad input that it was seen to reject
    * - Scan shift simulation of the final netlist (``make scan-sim``)
-     - pass, 16 chains, 6,806 flops
+     - pass, 16 chains shift 500 bits
      - ``tests/cases/scan_cut_hop.v``, a chain cut between two flops
    * - Four-state simulation in Icarus (``make four-state``)
      - pass, every control output known after both resets
      - ``tests/cases/four_state_unreset.sv``, an output from a flop without reset
    * - Removed cells, SLVT share, utilization (``make checks``)
-     - 0 removed at every stage, 0.42% SLVT
+     - 0 removed at every stage, 0.36% SLVT
      - the cases of ``make check-scripts``
    * - Clock report (``make clock-report``)
-     - pass at every corner
+     - fail at slow, port registers 30.5 ps from the mean against 30 ps; pass at typical (23.2 ps) and fast (19.3 ps); clock slew at most 59.4 ps
      - ``tests/cases/clock_skewed.def``, two port registers 66 ps apart (``make check-scripts``)
    * - ECO scan chain trace and router marker count (``flow/eco/checks.tcl``)
      - chains intact, 0 markers
-     - a bypassed chain repeater, an open SI pin, a missing report and a malformed chain line, each once by hand; not kept as cases
+     - ``tests/cases/eco_*``, a cut chain, an unparsed chain line and a router report with markers (``make check-scripts``)
    * - Liberty model check of ``make views`` (``flow/views/check_models.tcl``)
-     - not run on R5, pass on R1
-     - a slow model copied as the fast one, missing ``hclk`` arcs, a missing output arc, a truncated file and a missing file, each once by hand; not kept as cases
+     - pass, within 6.4, 8.0 and 7.1 ps at slow, typical and fast
+     - ``tests/cases/views_*``, a late arc, a missing setup arc, a missing model and a partial SPEF (``make check-scripts``)
+   * - Pin order (``scripts/pin_order.tcl``)
+     - pass, equal to ``doc/pins``
+     - ``tests/cases/pin_order_*``, a pin on the wrong edge and a port without a pin (``make check-scripts``)
+
+Until commit ``db12a18`` the clock report extracted the routed block without reading the extraction back, so its figures for R5 and R8 (27.3 and 21.0 ps at slow) were taken without wire parasitics. Its bad case is an unrouted DEF, which the estimate branch times, so the case did not show the fault.
 
 Weaknesses
 ----------

@@ -147,4 +147,28 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 33,541 routed
      - ``r7-route.rst``
 
-``iag_routed.png`` shows R5's routed database after the ECO (fill in blue), drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta and other cells blue.
+   * - R8
+     - ``445dc37``
+     - GDS, ECO (nothing to repair), whole sign-off
+     - +19.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 4,920
+     - 33,634 placed
+     - ``r8-signoff.rst``
+
+   * - R9
+     - ``40cc70c``
+     - GDS, ECO (nothing to repair), whole sign-off
+     - +11.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 5,024
+     - 34,802 placed
+     - ``r8-signoff.rst``
+
+``iag_routed.png`` shows R8's routed database, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
