@@ -102,6 +102,13 @@ Both ``make signoff`` runs ended in SIGNOFF FAIL on one check only, the record, 
 
    SIGNOFF PASS iag: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+``signoff run signoff/iag.toml --release`` on the same build, with the recorded figures, ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS iag: 30 passed; not applicable: frozen, antenna, levels, faults
+
 R9 failed the project's own clock report at SS (-31.8 ps against the 30 ps limit), so R8's setting of 24 loads was kept. ``make views`` on R8's database wrote every view, the models agreed with flat timing within 6.4, 8.0 and 7.1 ps at the slow, typical and fast corners (worst on the ``ahb_hwdata[0]`` setup arc), and the pin order files equalled the committed ones.
 
 Clock report
@@ -121,4 +128,6 @@ Sign-off's own bar for this skew is 50 ps, which R8 meets. The project's tighter
 Not run
 -------
 
-R9's views and R9's clock report with the corrected script were not run. Where the earliest port registers sit in the tree, and what it would take to bring them within 30 ps, was not looked into.
+The early side is one group. At SS, 422 port registers lie more than 25 ps before the mean, and every one of them is a register of the egress bus's east stage (``u_egress.east_q``), on the leaf buffers ``clkbuf_leaf_79`` to ``clkbuf_leaf_89`` and their neighbours. 92 of them are more than 29 ps early. The tree reaches that stage sooner than the rest, so the fix belongs in the clock tree step, for example a later tap for those leaves, and was not tried.
+
+R9's views and R9's clock report with the corrected script were not run.

@@ -39,11 +39,11 @@ The RTL was frozen at commit `911ef7d`, and one change followed from run R5's se
 
 ## Release
 
-Release 1.0 is to be commit `db12a18`. Its hand-off views are written by `make views` from the ECO database, as the integration notes describe. On R8's database the views passed their checks, the pin order files in `doc/pins/` equalled the ones written from it, and `signoff run --release` was run after `--record`. The release run R10, a clean build of `db12a18`, has not finished yet.
+Release 1.0 is to be commit `db12a18`. Its hand-off views are written by `make views` from the ECO database, as the integration notes describe. On R8's database the views passed their checks, the pin order files in `doc/pins/` equalled the ones written from it, and `signoff run --release` ended in SIGNOFF PASS (30 passed, with the record). The release run R10, a clean build of `db12a18`, has not finished yet.
 
 ## Open
 
-- The port registers of `core_clk` spread 30.5 ps from their mean at SS, against the project's own target of 30 ps. Where the earliest registers sit in the tree was not looked into, and `make signoff` fails at its clock report for this reason although sign-off passes.
+- The port registers of `core_clk` spread 30.5 ps from their mean at SS, against the project's own target of 30 ps. All registers more than 25 ps early belong to the egress bus's east stage (`u_egress.east_q`, 422 of them), which the tree reaches sooner than the rest. `make signoff` fails at its clock report for this reason although sign-off passes. No fix has been tried.
 - The ECO routes every signal net again in each round, which moves the last paths by about 6 ps either way (R5, R6). Routing only the touched nets (`ECO_INCREMENTAL_ROUTE=1`) stops on DRT-1231 and then stands at 2,610 router markers, starting from 341 markers that a reloaded routed database shows although the router had closed at 0 (run R7's record). R8 needed no ECO round.
 - Hold at FF has 1.3 ps of room, on the packer-to-tagger word slices.
 - The scan shift simulation and the four-state simulation pass. Icarus treats X optimistically, so the four-state pass is weaker than it reads.
