@@ -286,7 +286,7 @@ clock-report: cts
 # Each Liberty model and its SPEF come from a session with only that corner
 # loaded. The SDC files are written from the typical SPEF, so they come last.
 VIEWS_OUT := $(FLOW_WORK)/views
-VIEW_FILES := iag.gds iag.lef iag.v iag_power.v iag_func.sdc iag_shift.sdc \
+VIEW_FILES := iag.odb iag.gds iag.lef iag.v iag_power.v iag_func.sdc iag_shift.sdc \
 	$(foreach corner,slow typical fast,iag_$(corner).lib iag_$(corner).spef)
 VIEW_RUN = $(ORFS) $(DONT_USE) FLOW_VARIANT=eco run DESIGN_FILE=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_OUT)
 
@@ -313,6 +313,7 @@ views-only:
 	@test -s $(ECO_RESULTS)/6_final.odb || { echo "FAIL views: no database $(ECO_RESULTS)/6_final.odb"; exit 1; }
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT) $(CHECKS_OUT)
+	cp $(ECO_RESULTS)/6_final.odb $(VIEWS_OUT)/iag.odb
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_OUT)/iag.gds
 	$(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views/abstract.tcl) RUN_LOG_NAME_STEM=views_abstract
 	for corner in slow typical fast; do \

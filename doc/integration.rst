@@ -14,6 +14,8 @@ Views
 
    * - File
      - Contents
+   * - ``iag.odb``
+     - The routed OpenROAD database of the ECO stage, from which every other view is written.
    * - ``iag.gds``
      - The flow's final GDS, with the standard cells merged in. The eight ``fakeregfile_64x64`` banks are empty cells, because the kit has no layout for them.
    * - ``iag.lef``
