@@ -76,9 +76,9 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
      - ``scan_out[0]``
      - none in the ``func`` mode
 
-The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,095 nets without parasitics on the release database (run R8). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
+The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,095 nets without parasitics on the release database (run R10). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R8) these differences reach 6.4 ps at the slow corner, 8.0 ps at the typical corner and 7.1 ps at the fast corner, each on the setup arc of ``ahb_hwdata[0]``, where the model is early. On run R5's database they reached 7.7 ps (``word_valid``). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R10) these differences reach 6.4 ps at the slow corner, 8.0 ps at the typical corner and 7.1 ps at the fast corner, each on the setup arc of ``ahb_hwdata[0]``, where the model is early. On run R5's database they reached 7.7 ps (``word_valid``). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
@@ -110,7 +110,7 @@ The two clocks are asynchronous. The register bridge is the only crossing inside
    * - ``hresetn``
      - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
 
-The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R8, ``func`` mode, extracted wires) they are:
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R10, ``func`` mode, extracted wires) they are:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Power
 
 ``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
 
-The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R8) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.7 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R10) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.7 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
 
 Placement
 ---------

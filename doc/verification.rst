@@ -71,13 +71,13 @@ No mutant of the sign-off's set falls on the merge slices' select copies. With o
 Layout checks
 -------------
 
-The project's own checks of the routed block, with their results in run R8 (the clock report with the script of commit ``db12a18`` on R8's database):
+The project's own checks of the routed block, with their results in the release run R10:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result in R8
+     - Result in R10
      - Bad input that it was seen to reject
    * - Scan shift simulation of the final netlist (``make scan-sim``)
      - pass, 16 chains shift 500 bits

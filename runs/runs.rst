@@ -171,4 +171,28 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 34,802 placed
      - ``r8-signoff.rst``
 
-``iag_routed.png`` shows R8's routed database, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
+   * - R10
+     - ``db12a18`` flow, ``b1e1afb`` views and release
+     - GDS, ECO (nothing to repair), whole sign-off, views, release
+     - +19.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 4,920
+     - 33,634 placed
+     - ``r10-release.rst``
+
+   * - R11
+     - ``0d2f0b4``
+     - routed base, stopped in the ECO round
+     - +20.6 (ECO's own)
+     - 0
+     - -0.4 (ECO's own)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - ``r10-release.rst``
+
+``iag_routed.png`` shows R8's routed database, which R10 repeats, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
