@@ -320,6 +320,104 @@ proc fix_sinks {clock limit_ps rounds ports} {
   }
 }
 
+# LEAF DRIVE
+# A leaf net that clocks a tight column of port registers has little wire, and
+# detailed routing left such leaves 5 to 10 ps further ahead of the mean than
+# this estimate (run R10). A leaf whose port registers lie more than limit_ps
+# ahead takes the buffer of the list that brings them nearest the mean, as long
+# as their clock slew stays within slew_ps.
+proc group_offset {pins clock means ratio} {
+  variable ps
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set fast [expr {[dict get $found $clock fast] * $ps - [dict get $means fast]}]
+    set slow [expr {([dict get $found $clock slow] * $ps - [dict get $means slow]) * $ratio}]
+    set sum [expr {$sum + ($fast + $slow) / 2}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc group_slew {pins} {
+  variable ps
+  set worst 0.0
+  foreach name $pins {
+    set slew [expr {[sta::time_ui_sta [get_property [sta::find_pin $name] slew_max]] * $ps}]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc tune_leaves {clock limit_ps ports cells slew_ps} {
+  set block [ord::get_db_block]
+  set nets [leaf_nets [[$block findBTerm $clock] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  lassign [registers $clock] offsets means handles
+  set ratio [expr {[dict get $means fast] / [dict get $means slow]}]
+
+  # Early leaves
+  set leaves {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set name [plain_name $iterm]
+      if {![dict exists $offsets $name] || ![dict exists $ports [file dirname $name]]} {
+        set pins {}
+        break
+      }
+      lappend pins $name
+    }
+    if {![llength $pins]} continue
+    set offset [group_offset $pins $clock $means $ratio]
+    if {$offset >= -$limit_ps} continue
+    set inst [$driver getInst]
+    set original [[$inst getMaster] getName]
+    dict set leaves [$inst getName] [list $pins $original $offset $original $offset]
+  }
+
+  # Every leaf is tried with each buffer at once, because a new master drops
+  # the estimate on the nets at its pins and only a full estimate restores it.
+  foreach cell $cells {
+    dict for {name leaf} $leaves { replace_cell $name $cell }
+    estimate_parasitics -placement
+    dict for {name leaf} $leaves {
+      lassign $leaf pins original offset best best_offset
+      set trial [group_offset $pins $clock $means $ratio]
+      if {[group_slew $pins] <= $slew_ps && abs($trial) < abs($best_offset) - 1} {
+        dict set leaves $name [list $pins $original $offset $cell $trial]
+      }
+    }
+  }
+
+  set tuned 0
+  dict for {name leaf} $leaves {
+    replace_cell $name [lindex $leaf 3]
+  }
+  estimate_parasitics -placement
+  set worst_before 0.0
+  set worst_after 0.0
+  dict for {name leaf} $leaves {
+    lassign $leaf pins original offset best
+    set now [group_offset $pins $clock $means $ratio]
+    if {$best ne $original} { incr tuned }
+    if {$offset < $worst_before} { set worst_before $offset }
+    if {$now < $worst_after} { set worst_after $now }
+    puts [format "Leaf %s: %d port registers at %+.1f ps, %s to %s, now %+.1f ps" \
+      $name [llength $pins] $offset $original $best $now]
+  }
+  puts [format "Leaf drive %s: %d of %d early leaves changed, earliest %+.1f ps before and %+.1f ps after" \
+    $clock $tuned [dict size $leaves] $worst_before $worst_after]
+}
+
 # BANK TAPS
 # One buffer beside each bank drives its rclk and wclk from the tree point
 # whose fast-corner arrival puts the pins lead_ps ahead of the registers' mean.
