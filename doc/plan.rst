@@ -264,6 +264,20 @@ The input registers and the pass-through's second stage form a column at the wes
 
 The eight banks stand in two rows of four along the north and south edges, each pair facing a shared pin channel. Their pins are on one edge and need hold room, so the channels are wide enough for about five buffers per input pin. The bank clock pins are tapped early from the tree, by about 50 ps at FF (about 85 ps at SS), so that hold at FF needs few buffers. The write and read-address paths have over 700 ps to spare at SS.
 
+Clock tree
+----------
+
+Each clock gets one tree from the flow's tree builder, timed with M5 wires (19 ohm/um, against the platform's default of 51). Leaves take clusters of at most 16 sinks within 30 um, the root is a ``BUFx12`` and the tree uses LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. Port budgets count from the mean clock arrival of all registers of a clock, so the tree is judged against that mean. Our own stage after the tree then works on the placed tree, measuring at SS and FF together:
+
+- The bank clock pins leave the net before the tree is built and are hung from it afterwards. One ``BUFx12`` beside each bank drives its ``rclk`` and ``wclk`` from the tree point that puts them about 50 ps ahead of the mean at FF.
+- The tree builder balances a clock gate's clock pin, not the registers behind it, which then come late by the gate and its own buffers. Each gate moves up the tree until its registers sit at the mean.
+- A port register more than 12 ps from the mean (at FF) moves to another leaf net of the same gate or of the free tree within 30 um, if that brings it nearer.
+- A leaf that clocks only port registers, more than 6 ps ahead of the mean (at FF), takes the leaf buffer of ``BUFx8`` and ``BUFx4`` in LVT and RVT that brings it nearest the mean, within 50 ps of clock slew at SS.
+
+The last step is there because of the pass-through's flop columns at the east and west edges. Their leaves clock 16 flops each with very little wire. Detailed routing adds wire delay to the other leaves, and in run R10 it left the east stage 5 to 10 ps further ahead of the mean than the estimate after the tree, 30.5 ps ahead at SS in all. Into 16 flops, the smaller LVT buffers add at most 3 ps at FF and the RVT ``BUFx4`` about 8 ps.
+
+The targets are our own, checked on the routed block at every corner: port registers within 30 ps of the mean, so that a register's clock offset takes no more than the setup uncertainty out of any port budget, and clock slew at most 60 ps at TT.
+
 Power grid
 ----------
 

@@ -11,9 +11,11 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_cluster
 	-root_buf BUFx12_ASAP7_75t_L -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
 	-balance_levels -repair_clock_nets -apply_ndr none
 
-# Leaf buffers for leaves that clock only port registers, and the slow-corner
-# slew that they may reach at the registers. Into 16 flops the smaller LVT
-# buffers add at most 3 ps at the fast corner, and the RVT ones 5 to 8 ps.
+# Leaves with port registers aim 3 ps after the mean at the fast corner,
+# because routing leaves tight register columns about 6 ps earlier than the
+# estimate. Into 16 flops the smaller LVT buffers add at most 3 ps, and the
+# RVT ones 5 to 8 ps. The slew limit is at SS, at the registers.
+export LEAF_TARGET = 3
 export LEAF_BUFFERS = BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export LEAF_SLEW_LIMIT = 50
 

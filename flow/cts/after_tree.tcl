@@ -10,7 +10,7 @@ estimate_parasitics -placement
 set port_registers [taps::port_registers]
 taps::balance_gates core_clk 4 $port_registers
 taps::fix_sinks core_clk 12 3 $port_registers
-taps::tune_leaves core_clk 6 $port_registers $::env(LEAF_BUFFERS) $::env(LEAF_SLEW_LIMIT)
+taps::tune_leaves core_clk $::env(LEAF_TARGET) 3 $port_registers $::env(LEAF_BUFFERS) $::env(LEAF_SLEW_LIMIT)
 taps::balance_gates hclk 3 $port_registers
 
 # BANK CLOCK TAPS

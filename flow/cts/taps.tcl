@@ -321,11 +321,13 @@ proc fix_sinks {clock limit_ps rounds ports} {
 }
 
 # LEAF DRIVE
-# A leaf net that clocks a tight column of port registers has little wire, and
-# detailed routing left such leaves 5 to 10 ps further ahead of the mean than
-# this estimate (run R10). A leaf whose port registers lie more than limit_ps
-# ahead takes the buffer of the list that brings them nearest the mean, as long
-# as their clock slew stays within slew_ps.
+# A leaf that clocks a tight column of port registers has little wire, so
+# detailed routing leaves it about 6 ps further ahead of the mean than this
+# estimate (run R12, fast-corner ps). Every leaf with port registers more than
+# limit_ps ahead of target_ps takes the buffer of the list that brings them
+# nearest the target, as long as the clock slew at its sinks stays within
+# slew_ps. A second pass corrects for the load that the first one changed on
+# the nets above the leaves.
 proc group_offset {pins clock means ratio} {
   variable ps
   sta::worst_slack_cmd max
@@ -350,7 +352,7 @@ proc group_slew {pins} {
   return $worst
 }
 
-proc tune_leaves {clock limit_ps ports cells slew_ps} {
+proc tune_leaves {clock target_ps limit_ps ports cells slew_ps} {
   set block [ord::get_db_block]
   set nets [leaf_nets [[$block findBTerm $clock] getNet]]
   foreach inst [$block getInsts] {
@@ -358,64 +360,66 @@ proc tune_leaves {clock limit_ps ports cells slew_ps} {
       lappend nets {*}[leaf_nets [[$inst findITerm GCLK] getNet]]
     }
   }
-  lassign [registers $clock] offsets means handles
-  set ratio [expr {[dict get $means fast] / [dict get $means slow]}]
+  foreach pass {1 2} {
+    lassign [registers $clock] offsets means handles
+    set ratio [expr {[dict get $means fast] / [dict get $means slow]}]
 
-  # Early leaves
-  set leaves {}
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name [plain_name $iterm]
-      if {![dict exists $offsets $name] || ![dict exists $ports [file dirname $name]]} {
-        set pins {}
-        break
+    # Early leaves
+    set leaves {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+      set sinks {}
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [plain_name $iterm]
+        lappend sinks $name
+        if {[dict exists $offsets $name] && [dict exists $ports [file dirname $name]]} {
+          lappend pins $name
+        }
       }
-      lappend pins $name
+      if {![llength $pins]} continue
+      set offset [group_offset $pins $clock $means $ratio]
+      if {$offset >= $target_ps - $limit_ps} continue
+      set inst [$driver getInst]
+      set original [[$inst getMaster] getName]
+      dict set leaves [$inst getName] [list $pins $sinks $original $offset $original $offset]
     }
-    if {![llength $pins]} continue
-    set offset [group_offset $pins $clock $means $ratio]
-    if {$offset >= -$limit_ps} continue
-    set inst [$driver getInst]
-    set original [[$inst getMaster] getName]
-    dict set leaves [$inst getName] [list $pins $original $offset $original $offset]
-  }
 
-  # Every leaf is tried with each buffer at once, because a new master drops
-  # the estimate on the nets at its pins and only a full estimate restores it.
-  foreach cell $cells {
-    dict for {name leaf} $leaves { replace_cell $name $cell }
-    estimate_parasitics -placement
+    # Every leaf is tried with each buffer at once, because a new master drops
+    # the estimate on the nets at its pins and only a full estimate restores it.
+    foreach cell $cells {
+      dict for {name leaf} $leaves { replace_cell $name $cell }
+      estimate_parasitics -placement
+      dict for {name leaf} $leaves {
+        lassign $leaf pins sinks original offset best best_offset
+        set trial [group_offset $pins $clock $means $ratio]
+        if {[group_slew $sinks] <= $slew_ps && abs($trial - $target_ps) < abs($best_offset - $target_ps) - 1} {
+          dict set leaves $name [list $pins $sinks $original $offset $cell $trial]
+        }
+      }
+    }
+
     dict for {name leaf} $leaves {
-      lassign $leaf pins original offset best best_offset
-      set trial [group_offset $pins $clock $means $ratio]
-      if {[group_slew $pins] <= $slew_ps && abs($trial) < abs($best_offset) - 1} {
-        dict set leaves $name [list $pins $original $offset $cell $trial]
-      }
+      replace_cell $name [lindex $leaf 4]
     }
+    estimate_parasitics -placement
+    set tuned 0
+    set worst_before 0.0
+    set worst_after 0.0
+    dict for {name leaf} $leaves {
+      lassign $leaf pins sinks original offset best
+      set now [group_offset $pins $clock $means $ratio]
+      if {$best ne $original} { incr tuned }
+      if {$offset < $worst_before} { set worst_before $offset }
+      if {$now < $worst_after} { set worst_after $now }
+      puts [format "Leaf %s: %d of %d sinks on port paths at %+.1f ps, %s to %s, now %+.1f ps" \
+        $name [llength $pins] [llength $sinks] $offset $original $best $now]
+    }
+    puts [format "Leaf drive %s: pass %d, %d of %d early leaves changed, earliest %+.1f ps before and %+.1f ps after" \
+      $clock $pass $tuned [dict size $leaves] $worst_before $worst_after]
   }
-
-  set tuned 0
-  dict for {name leaf} $leaves {
-    replace_cell $name [lindex $leaf 3]
-  }
-  estimate_parasitics -placement
-  set worst_before 0.0
-  set worst_after 0.0
-  dict for {name leaf} $leaves {
-    lassign $leaf pins original offset best
-    set now [group_offset $pins $clock $means $ratio]
-    if {$best ne $original} { incr tuned }
-    if {$offset < $worst_before} { set worst_before $offset }
-    if {$now < $worst_after} { set worst_after $now }
-    puts [format "Leaf %s: %d port registers at %+.1f ps, %s to %s, now %+.1f ps" \
-      $name [llength $pins] $offset $original $best $now]
-  }
-  puts [format "Leaf drive %s: %d of %d early leaves changed, earliest %+.1f ps before and %+.1f ps after" \
-    $clock $tuned [dict size $leaves] $worst_before $worst_after]
 }
 
 # BANK TAPS
