@@ -272,9 +272,9 @@ Each clock gets one tree from the flow's tree builder, timed with M5 wires (19 o
 - The bank clock pins leave the net before the tree is built and are hung from it afterwards. One ``BUFx12`` beside each bank drives its ``rclk`` and ``wclk`` from the tree point that puts them about 50 ps ahead of the mean at FF.
 - The tree builder balances a clock gate's clock pin, not the registers behind it, which then come late by the gate and its own buffers. Each gate moves up the tree until its registers sit at the mean.
 - A port register more than 12 ps from the mean (at FF) moves to another leaf net of the same gate or of the free tree within 30 um, if that brings it nearer.
-- A leaf that clocks only port registers, more than 6 ps ahead of the mean (at FF), takes the leaf buffer of ``BUFx8`` and ``BUFx4`` in LVT and RVT that brings it nearest the mean, within 50 ps of clock slew at SS.
+- Every leaf whose port registers arrive ahead of the mean (at FF) takes the leaf buffer of ``BUFx8`` and ``BUFx4`` in LVT and RVT that brings them nearest to 3 ps after the mean, within 50 ps of clock slew at SS. A second pass follows the load that the first one changed on the nets above the leaves.
 
-The last step is there because of the pass-through's flop columns at the east and west edges. Their leaves clock 16 flops each with very little wire. Detailed routing adds wire delay to the other leaves, and in run R10 it left the east stage 5 to 10 ps further ahead of the mean than the estimate after the tree, 30.5 ps ahead at SS in all. Into 16 flops, the smaller LVT buffers add at most 3 ps at FF and the RVT ``BUFx4`` about 8 ps.
+The last step is there because of the pass-through's flop columns at the east and west edges. Their leaves clock 16 flops each with very little wire. Detailed routing adds wire delay to the other leaves, and it left these columns about 6 ps (at FF) further ahead of the mean than the estimate after the tree (runs R10 and R12), so that the east stage ended 30.5 ps ahead at SS (run R10). Into 16 flops, the smaller LVT buffers add at most 3 ps at FF and the RVT ``BUFx4`` about 8 ps.
 
 The targets are our own, checked on the routed block at every corner: port registers within 30 ps of the mean, so that a register's clock offset takes no more than the setup uncertainty out of any port budget, and clock slew at most 60 ps at TT.
 
