@@ -121,30 +121,30 @@ The models give each clock's insertion delay inside the block as ``min_clock_tre
      - Model's clock tree path, min to max (ps)
    * - ``core_clk``
      - slow
-     - 342.9
+     - 347.9
      - 199.5 to 346.2
    * - ``core_clk``
      - typical
-     - 251.5
+     - 255.3
      - 155.6 to 264.1
    * - ``core_clk``
      - fast
-     - 201.3
+     - 204.7
      - 129.8 to 219.0
    * - ``hclk``
      - slow
-     - 200.7
+     - 203.6
      - 141.4 to 169.1
    * - ``hclk``
      - typical
-     - 148.2
+     - 150.4
      - 113.4 to 133.4
    * - ``hclk``
      - fast
-     - 120.2
+     - 122.2
      - 96.7 to 112.3
 
-The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,772 ``core_clk`` and 66 ``hclk`` registers. The port registers of ``core_clk`` lie within 30.5 ps of its mean at the slow corner, 23.2 ps at the typical and 19.3 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
+The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,772 ``core_clk`` and 66 ``hclk`` registers. The port registers of ``core_clk`` lie within 24.7 ps of its mean at the slow corner, 19.7 ps at the typical and 18.3 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Power
 
 ``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
 
-The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R10) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.7 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R14) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.4 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
 
 Placement
 ---------
@@ -251,7 +251,7 @@ Nothing of the top may route across the block, because the abstract obstructs M1
 Known limits
 ------------
 
-- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Release 1.0 is signed off, with the port registers of ``core_clk`` 0.5 ps outside the project's own 30 ps target at the slow corner.
+- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Release 1.1 is signed off and meets every target of the project's own. Hold inside the block has 0.3 ps of room at the fast corner.
 - The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
 - Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata`` bits 6, 7 and 10 to 31.

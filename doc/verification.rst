@@ -71,13 +71,13 @@ No mutant of the sign-off's set falls on the merge slices' select copies. With o
 Layout checks
 -------------
 
-The project's own checks of the routed block, with their results in the release run R10:
+The project's own checks of the routed block, with their results in the release run R14:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result in R10
+     - Result in R14
      - Bad input that it was seen to reject
    * - Scan shift simulation of the final netlist (``make scan-sim``)
      - pass, 16 chains shift 500 bits
@@ -86,10 +86,10 @@ The project's own checks of the routed block, with their results in the release 
      - pass, every control output known after both resets
      - ``tests/cases/four_state_unreset.sv``, an output from a flop without reset
    * - Removed cells, SLVT share, utilization (``make checks``)
-     - 0 removed at every stage, 0.36% SLVT
+     - 0 removed at every stage, 0.38% SLVT
      - the cases of ``make check-scripts``
    * - Clock report (``make clock-report``)
-     - fail at slow, port registers 30.5 ps from the mean against 30 ps; pass at typical (23.2 ps) and fast (19.3 ps); clock slew at most 59.4 ps
+     - pass, port registers within 24.7, 19.7 and 18.3 ps of the mean at slow, typical and fast; clock slew 54.9 ps at typical. Release 1.0 (R10) failed at slow with 30.5 ps
      - ``tests/cases/clock_skewed.def``, two port registers 66 ps apart (``make check-scripts``)
    * - ECO scan chain trace and router marker count (``flow/eco/checks.tcl``)
      - chains intact, 0 markers

@@ -49,3 +49,56 @@ R13
 ---
 
 The step now judges every leaf by its port registers, whatever else it clocks, and aims them 3 ps after the mean (``LEAF_TARGET``) to meet the routing shift half way. It runs twice, so that the second pass sees the load changes of the first. Pass 1 changed 122 of 123 leaves, pass 2 changed 24 of 95, and the earliest leaf went from -11.6 ps to -5.8 ps (FF). Setup after the tree was +22.8 ps and hold +7.1 ps, with 4,635 hold buffers. Global route had 0 overflow (36.06%) at +25.0 ps setup and +8.0 ps hold.
+
+The routed base had 0 router violations. Its extracted timing was +15.1 ps setup at SS and -1.7 ps hold at FF on 7 endpoints. The ECO added 7 hold buffers in one round, routed every signal net again and ended at +18.5 ps setup and +0.3 ps hold; round 2 had nothing to repair. The clock report on the ECO's database passes at every corner:
+
+.. code-block:: text
+
+   port registers at slow: 2274, worst +24.7 ps from the mean at u_calendar.g_bank[1].g_entry[53].entry_q[2]$_DFF_P_ (scan_out[2])
+   port registers at typical: 2274, worst -19.7 ps from the mean at u_egress.east_q[173]$_DFF_P_ (egr_in[173])
+   port registers at fast: 2274, worst -18.3 ps from the mean at u_egress.east_q[173]$_DFF_P_ (egr_in[173])
+   clock slew at typical: worst 54.9 ps at u_datapath.u_context.g_hold_slice[0].slice_q[24]$_DFF_P_/CLK
+
+The earliest register at SS is now in the east stage at about 20 ps, and the worst one at SS is a late calendar entry on a scan output, which the leaf step does not touch.
+
+``signoff run --record`` on R13's ECO database wrote ``runs/signoff.csv`` and passed every check but ``rebuilt``, which had no pin order files because ``make pin-order`` was not run on this build. Run R14 is the clean build of the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - R12 (routed base)
+     - R13
+   * - port registers from the mean, SS / TT / FF (ps)
+     - -30.5 / -23.2 / -19.3
+     - -34.0 / -25.5 / -20.9
+     - +24.7 / -19.7 / -18.3
+   * - clock slew at TT (ps)
+     - 53.9
+     - 53.4
+     - 54.9
+   * - ``core_clk`` mean arrival at SS (ps)
+     - 342.9
+     - 344.1
+     - 347.9
+   * - hold buffers after the tree
+     - 4,561
+     - 4,641
+     - 4,635
+   * - setup / hold at global route, flow SDC (ps)
+     - +21.5 / +8.0
+     - +16.8 / +8.0
+     - +25.0 / +8.0
+   * - routed base, extracted: setup SS / hold FF (ps)
+     - +11.4 / +1.3
+     - +22.4 / -1.2
+     - +15.1 / -1.7
+   * - sign-off: setup SS / hold FF (ps)
+     - +19.9 / +1.3
+     - not run
+     - +18.5 / +0.3
+   * - cell area (um2), placed cells
+     - 4,920, 33,634
+     - not recorded
+     - 4,916, 33,705

@@ -195,4 +195,40 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - not recorded
      - ``r10-release.rst``
 
-``iag_routed.png`` shows R8's routed database, which R10 repeats, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
+   * - R12
+     - ``cd1331d``
+     - from R10's placement: routed base, stopped in the ECO round
+     - +22.4 (ECO's own)
+     - 0
+     - -1.2 (ECO's own)
+     - 0
+     - 0 router violations
+     - not recorded
+     - not recorded
+     - ``r12-leaf-drive.rst``
+
+   * - R13
+     - ``5f23118``
+     - from R10's placement: GDS, ECO (7 hold buffers, one round), whole sign-off with ``--record``
+     - +18.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 4,916
+     - 33,705 placed
+     - ``r12-leaf-drive.rst``
+
+   * - R14
+     - ``5f23118`` flow, ``6075914`` sign-off, ``RELEASE`` views and release
+     - GDS, ECO (7 hold buffers, one round), whole sign-off, views, release
+     - +18.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 4,916
+     - 33,705 placed
+     - ``r14-release.rst``
+
+``iag_routed.png`` shows R14's routed database, which equals R13's, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
