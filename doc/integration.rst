@@ -76,9 +76,9 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
      - ``scan_out[0]``
      - none in the ``func`` mode
 
-The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,095 nets without parasitics on the release database (run R10). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
+The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,150 nets without parasitics on the release database (run R14). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R10) these differences reach 6.4 ps at the slow corner, 8.0 ps at the typical corner and 7.1 ps at the fast corner, each on the setup arc of ``ahb_hwdata[0]``, where the model is early. On run R5's database they reached 7.7 ps (``word_valid``). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R14) these differences reach 6.7 ps at the slow corner and 8.6 ps at the typical corner, on the setup arc of ``ahb_hwdata[0]``, where the model is early, and 7.9 ps at the fast corner, on the clock-to-output arc of ``egr_out[575]``, where the model is late. On earlier databases they reached 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
@@ -110,7 +110,7 @@ The two clocks are asynchronous. The register bridge is the only crossing inside
    * - ``hresetn``
      - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
 
-The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R10, ``func`` mode, extracted wires) they are:
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R14, ``func`` mode, extracted wires) they are:
 
 .. list-table::
    :header-rows: 1
@@ -122,27 +122,27 @@ The models give each clock's insertion delay inside the block as ``min_clock_tre
    * - ``core_clk``
      - slow
      - 347.9
-     - 199.5 to 346.2
+     - 202.7 to 351.3
    * - ``core_clk``
      - typical
      - 255.3
-     - 155.6 to 264.1
+     - 159.0 to 268.0
    * - ``core_clk``
      - fast
      - 204.7
-     - 129.8 to 219.0
+     - 133.0 to 222.9
    * - ``hclk``
      - slow
      - 203.6
-     - 141.4 to 169.1
+     - 141.4 to 171.3
    * - ``hclk``
      - typical
      - 150.4
-     - 113.4 to 133.4
+     - 113.5 to 135.5
    * - ``hclk``
      - fast
      - 122.2
-     - 96.7 to 112.3
+     - 96.9 to 114.3
 
 The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,772 ``core_clk`` and 66 ``hclk`` registers. The port registers of ``core_clk`` lie within 24.7 ps of its mean at the slow corner, 19.7 ps at the typical and 18.3 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
 

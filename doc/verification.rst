@@ -95,7 +95,7 @@ The project's own checks of the routed block, with their results in the release 
      - chains intact, 0 markers
      - ``tests/cases/eco_*``, a cut chain, an unparsed chain line and a router report with markers (``make check-scripts``)
    * - Liberty model check of ``make views`` (``flow/views/check_models.tcl``)
-     - pass, within 6.4, 8.0 and 7.1 ps at slow, typical and fast
+     - pass, within 6.7, 8.6 and 7.9 ps at slow, typical and fast
      - ``tests/cases/views_*``, a late arc, a missing setup arc, a missing model and a partial SPEF (``make check-scripts``)
    * - Pin order (``scripts/pin_order.tcl``)
      - pass, equal to ``doc/pins``

@@ -220,7 +220,7 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - ``r12-leaf-drive.rst``
 
    * - R14
-     - ``5f23118`` flow, ``6075914`` sign-off, ``RELEASE`` views and release
+     - ``5f23118`` flow, ``6075914`` sign-off, ``dc7834b`` views and release
      - GDS, ECO (7 hold buffers, one round), whole sign-off, views, release
      - +18.5
      - 0

@@ -37,17 +37,18 @@ Figures are from the release run R14 and equal R13's.
 | Static drop | 3% per rail | 2.19% on VSS, 1.30% on VDD, each bank at its Liberty power plus 2.5 mW | `5f23118`, run R14 |
 | Coverage | 90% of lines and branches | 99.5% lines, 99.4% branches | `5f23118`, run R14 |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 caught | `5f23118`, run R14 |
-| Timing models | within 10 ps of flat timing | MODELS ps worst at slow / typical / fast | `RELEASE`, run R14 (`make views`) |
+| Timing models | within 10 ps of flat timing | 6.7 / 8.6 / 7.9 ps worst at slow / typical / fast | `dc7834b`, run R14 (`make views`) |
 
 ## Release
 
-Release 1.1 is commit `RELEASE`. Its layout was built by `make signoff` from commit `5f23118`, which differs from it only in documents and run records. The hand-off views are written by `make views` into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the release database. The release run, its verdicts and figures are recorded in `runs/r14-release.rst`.
+Release 1.1 is the commit that adds its record (`runs/r14-release.rst`). Its layout was built by `make signoff` from commit `5f23118`, and `make views` and `signoff run --release` ran from commit `dc7834b`. Both differ from the release only in documents and run records. The hand-off views are written by `make views` into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the release database. The release run, its verdicts and figures are recorded in `runs/r14-release.rst`.
 
 Release 1.0 (commit `b1e1afb`, run R10) had the same pins and outline. Its port registers were 30.5 ps from the mean at SS (`runs/r10-release.rst`).
 
 ## Open
 
-- Hold at FF has 0.3 ps of room after the ECO (sign-off), on the endpoints whose hold the ECO repaired. The routed base missed hold by 1.7 ps on 7 endpoints.
+- Hold at FF has 0.3 ps of room after the ECO (sign-off), on a scan hop between two calendar entries (`g_entry[80]` to `g_entry[85]`), and 2.1 ps on the packer-to-tagger word slices. The routed base missed hold by 1.7 ps on 7 endpoints, which the ECO repaired.
+- The timing models agree with flat timing within 8.6 ps at the typical corner (`ahb_hwdata[0]` setup), which leaves 1.4 ps of the 10 ps tolerance.
 - The ECO routes every signal net again in each round, which moves the last paths by a few picoseconds either way (R5, R6, R13). Routing only the touched nets (`ECO_INCREMENTAL_ROUTE=1`) stops on DRT-1231 and then stands at 2,610 router markers, starting from 341 markers that a reloaded routed database shows although the router had closed at 0 (run R7's record).
 - The clock report's bad case is an unrouted DEF, so it exercises the estimate branch of the script and not the extraction of a routed block.
 - The scan shift simulation and the four-state simulation pass. Icarus treats X optimistically, so the four-state pass is weaker than it reads.
