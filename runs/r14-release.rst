@@ -3,7 +3,7 @@ R14: release 1.1
 
 A clean clone of commit ``5f23118`` with an empty build folder ran ``make signoff`` on the default 7 threads. It took 151 minutes, longer than usual, because runs R12 and R13 and a CI run shared the machine. Before the sign-off step began, the checkout was moved to commit ``6075914``, which adds only ``runs/signoff.csv``, recorded by ``signoff run --record`` from run R13's ECO database. Every file that the flow reads is the same in both commits. ``make views`` (5 minutes), ``make routed-picture`` and ``signoff run signoff/iag.toml --release`` then ran from commit ``dc7834b``, which changes only documents and run records.
 
-The flow repeated run R13 from the clock tree on: global route at +25.0 ps setup and +8.0 ps hold (flow SDC), the same ECO lines, and the same sign-off figures.
+The flow repeated run R13 from the clock tree on, and its final netlist and DEF equal R13's: global route at +25.0 ps setup and +8.0 ps hold (flow SDC), the same ECO lines, and the same sign-off figures.
 
 .. code-block:: text
 
