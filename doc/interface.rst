@@ -342,24 +342,24 @@ Registers
      - Writing 1 to [0] requests a swap at the next wrap. Reads return 0.
    * - 0x010
      - ``SEG_COUNT``
-     - RO
-     - Accepted segments
+     - RW
+     - Accepted segments. Wraps. Reset 0.
    * - 0x014
      - ``WORD_COUNT``
-     - RO
-     - Issued words
+     - RW
+     - Issued words. Wraps. Reset 0.
    * - 0x018
      - ``DROP_SLOT_COUNT``
-     - RO
-     - Segments dropped for their slot
+     - RW
+     - Segments dropped for their slot. Stops at 0xFFFFFFFF. Reset 0.
    * - 0x01C
      - ``DROP_NOPKT_COUNT``
-     - RO
-     - Segments without SOP dropped on a closed channel
+     - RW
+     - Segments without SOP dropped on a closed channel. Stops at 0xFFFFFFFF. Reset 0.
    * - 0x020
      - ``ABORT_COUNT``
-     - RO
-     - Packets closed in error by SOP or by a flush entry
+     - RW
+     - Packets closed in error by SOP or by a flush entry. Stops at 0xFFFFFFFF. Reset 0.
    * - 0x028
      - ``LOST_LO``
      - RO
@@ -373,15 +373,23 @@ Registers
      - RW
      - Entry ``i`` of the inactive bank, ``i`` < ``CAL_DEPTH``: [5:0] channel, [9:8] kind. Other bits read 0.
 
-Unused fields read 0. The counters are 32 bits, wrap, and are cleared by core reset only. These accesses end with ERROR and change nothing:
+Unused fields read 0. The counters are 32 bits wide and count one event a cycle at most. A write loads all 32 written bits and ends OKAY, so software clears a counter by writing 0. A counter that stops at 0xFFFFFFFF stays there until it is written or the core is reset.
+
+In release 1.1 the counters were read-only, so a write to one of them ended with ERROR, and all five wrapped.
+
+These accesses end with ERROR and change nothing:
 
 - any address not in the table, including ``CAL_ENTRY`` at ``i`` >= ``CAL_DEPTH``
-- a write to a read-only register
+- a write to a read-only register (``STATUS``, ``LOST_LO``, ``LOST_HI``)
 - a write to ``CAL_ENTRY`` while ``SWAP_PENDING`` is 1
 - any access while the core is in reset, also one that was waiting for the core when the reset came
 
 Where requests meet
 -------------------
+
+The core performs each register access in one ``core_clk`` cycle between the ``hclk`` edge that takes its address phase and the edge that ends its data phase, called the cycle inside the access below. Which cycle that is depends on the phase of the two clocks and is not specified. The core performs one access at a time, in bus order.
+
+A counter takes the event of a slot acting in cycle ``k`` in cycle ``k + 4``, the cycle in which a word issued in that slot is on ``word_*``, three cycles after the slot's segment. A read performed in cycle ``r`` returns the events taken up to cycle ``r - 1``. A write performed in cycle ``w`` replaces the events taken up to cycle ``w``, and the events taken from cycle ``w + 1`` on are counted on top of the written value.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +411,12 @@ Where requests meet
      - The new ``FLUSH_IDLE`` applies from one cycle inside the access. Idle counts are kept.
    * - A counter read while counting
      - The value of one cycle inside the access. Whether an event in that window is included is free.
+   * - A counter written while counting
+     - The written value is loaded in one cycle inside the access, and later events are counted on top of it. Whether an event in that window is replaced or counted is free.
+   * - A counter written in the cycle in which it takes an event
+     - The written value stands and the event is not counted. This is the event of the slot acting four cycles earlier, whose segment came three cycles earlier.
+   * - A counter read right behind a write of the same counter
+     - The read is performed after the write, so it returns the written value and the events taken after the write, wrapped or stopped at 0xFFFFFFFF.
    * - Access while the core is in reset
      - ERROR, no change
    * - Access within four ``hclk`` cycles after ``core_rst_n`` rises

@@ -108,3 +108,57 @@ Weaknesses
 
 - Simulation has no metastability, so removing the two delay flops after a toggle synchronizer is not caught by the bench. The order of a toggle and a reset status is held by the 1.0 ns crossing bound and reasoned in the plan, section Clocks, resets and crossings.
 - The random runs start from random register values, but the first reset covers them, so no run checks behaviour before a reset.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the five counters writable, and ``DROP_SLOT_COUNT``, ``DROP_NOPKT_COUNT`` and ``ABORT_COUNT`` stop at 0xFFFFFFFF. The writes to the counters in the ``ahb`` run, which ended with ERROR in 1.1, now end OKAY and load their value.
+
+The model keeps every value that a counter may hold. In each cycle of an open counter write it adds the written value after that cycle's events, so the event of the write's own cycle is lost on that value and later events are counted on top of it. When the write ends, the counter may hold any of those values, and the next read keeps only the ones that it could have returned. A counter write cut off by ``hresetn`` stays open for 12 core cycles after the reset falls, and the old value is kept as well.
+
+The bench has twelve runs, the most that sign-off takes, so three runs chain a new test behind their own (``+test=ahb,counters``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Test
+     - What it checks
+   * - ``counters`` (run ``ahb``)
+     - Write and read back of every counter with all ones, all zeros, alternating bits and random values, and a read right behind a write of the same counter. Then 63 presets of all five counters, all ones below bit ``b`` and all ones but bit ``b``, each followed by one event of every counter, so that every carry of the increment is taken and refused. The error counters are written to 0xFFFFFFFE and given four events each (0xFFFFFFFF expected), and ``SEG_COUNT`` and ``WORD_COUNT`` are written to 0xFFFFFFFF and given one segment and one word (0 expected). Writes to ``STATUS``, ``LOST_LO`` and ``LOST_HI`` must end with ERROR.
+   * - ``counters_busy`` (run ``short``)
+     - Each counter is written to 0 and then to 0xFFFFFFF0 while it takes an event in every cycle, so the write meets an event in whichever cycle it is performed. The events are accepted segments and words of four channels in every slot, a stray segment in every cycle, a segment without SOP in every slot, and an SOP on an open packet in every slot. The error counters must then read 0xFFFFFFFF.
+   * - ``counters_reset`` (run ``reset_first``)
+     - Writes and reads of every counter while the core is held in reset, which must end with ERROR and leave the counters at 0. A write of each counter in each of the first four ``hclk`` cycles after the core reset ends, with and without traffic, whose read back must agree with its response. ``hresetn`` in each ``hclk`` cycle of a counter write under traffic.
+   * - ``random``, ``random2``
+     - Writes of 0 and of values near all ones to random counters among the other accesses
+
+With the write rule changed in a local copy of the RTL so that the event wins and the write is lost, the ``counters_busy`` run fails. With the event counted on top of the written value, the three counter runs pass (see the weaknesses below).
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - ``signoff`` bench, 12 runs
+     - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3, 11 s of simulation
+     - ``signoff run signoff/iag_counters.toml --only lock,design,bench,mutants,coverage``, in ``build/signoff/h1-function-3``
+   * - ``signoff`` coverage
+     - lines 100% (429 of 429), branches 100% (173 of 173)
+     - same run
+   * - ``signoff`` mutants
+     - 50 of 50 caught (30 of 30 data, 20 of 20 control)
+     - same run
+
+The survivor of release 1.1, ``u_regs.g_counter[2].count_q[9]`` stuck at 1 in the carry into the top nibble of ``DROP_SLOT_COUNT``, is now caught by the ``ahb`` run. The preset 0x7FFFFDFF and one drop read 0x8FFFFE00 with the mutant, against 0x7FFFFE00.
+
+Weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The cycle inside the access is not visible at the ports. A write that counts the event of its own cycle on top of the written value therefore looks the same as a write performed one cycle earlier, and no run can tell them apart. The bench checks that an event never displaces the written value, and the model holds the exact rule.
+- Until release 1.2 the model left the don't-care mask of an access unset. From a start of all ones, which the mutant check tries first for every run, that mask is all ones and any read value passes. The 1.1 model has the same fault, so its mutant figures above may count runs in which read values went unchecked. Every field of an access now has a start value.
+- The counter tests have not yet run at gate level on the netlist of release 1.2.
