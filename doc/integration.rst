@@ -6,7 +6,7 @@ The block is handed over as one hard macro, ``iag``, routed flat on ASAP7. Its s
 Views
 -----
 
-``make views`` builds the routed block and its ECO (``make eco``) and then writes every view from the ECO database into ``build/flow/views/``, or into ``views/`` under ``FLOW_WORK`` where that is set. The folder is emptied first. The target fails if a view is missing or empty, or if the check of the Liberty models below finds a fault. The logs of its OpenROAD sessions are ``views_*.log`` in the flow's log folder. ``make views-only`` writes and checks the views from the ECO database as it stands, without running the flow, and ``make check-models`` repeats only the check.
+``make views`` builds the routed block, its timing ECO (``make eco``) and the functional ECO of release 1.2 (``make counters``), and then writes every view from the functional ECO's database into ``build/flow/views/``, or into ``views/`` under ``FLOW_WORK`` where that is set. The folder is emptied first. The target fails if a view is missing or empty, or if the check of the Liberty models below finds a fault. The logs of its OpenROAD sessions are ``views_*.log`` in the flow's log folder. ``make views-only`` writes and checks the views from that database as it stands, without running the flow, and ``make check-models`` repeats only the check.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Views
    * - File
      - Contents
    * - ``iag.odb``
-     - The routed OpenROAD database of the ECO stage, from which every other view is written.
+     - The routed OpenROAD database of the functional ECO, from which every other view is written.
    * - ``iag.gds``
      - The flow's final GDS, with the standard cells merged in. The eight ``fakeregfile_64x64`` banks are empty cells, because the kit has no layout for them.
    * - ``iag.lef``
@@ -254,7 +254,7 @@ Known limits
 - The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Release 1.1 is signed off and meets every target of the project's own. Hold inside the block has 0.3 ps of room at the fast corner.
 - The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
-- Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]`` and ``ahb_hwdata`` bits 6, 7 and 10 to 31.
+- Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``.
 - The models hold no power or leakage data and no supply pins. Their cell area is the area of the block's cells, not of its outline.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ only in their date line.
 - The block has not yet been placed in a top, and flat timing across a top and the block has not been run.

@@ -329,3 +329,19 @@ The calendar's ``entry_read_q`` and ``fetched_q`` registers lost up to 138 ps, 1
 - The ECO works on extracted wires, so it leaves the calendar allowance and the fanout limit out, repairs to 0 ps and aims 10% under the slew limit.
 
 Hold moved by at most 9 ps between the two (5th percentile 2.8 ps), inside the 8 ps hold margin of repair but for a few endpoints, which the ECO repairs.
+
+Functional ECO
+--------------
+
+Release 1.2 makes the event counters writable (interface specification, section Registers). The change is made on the signed-off database of release 1.1, as a block owner makes one after the netlist has gone to the chip. ``rtl/``, ``tb/`` and the scripts that build 1.1 stay as they are, so ``make`` still rebuilds the 1.1 database, and the change lives in ``eco/``:
+
+- Patches of the RTL, the reference model and the testbench, which ``make counters-src`` applies to a copy under ``build/counters/src``. The bench, mutants and coverage run on that copy through its own design file.
+- The copy is synthesised with the flow's own settings (``make counters-synth``, flow variant ``counters``). That netlist is the reference of sign-off's equivalence check.
+- ``eco/counters.tcl`` makes the change at gate level on the 1.1 database (the timing ECO's ``6_final.odb``). No tool computes a functional patch, so the script names the start registers and nets it builds on and adds the new logic in front of them: the 1.1 next state of each counter bit stays in place as the last choice of a new ``AO22`` or ``AO221``, and the write decode, the all-ones terms and the new clock-gate enables are new cells. Equivalence with the reference netlist is what proves the patch.
+
+The write data path grows from 10 to 32 bits, so the AHB slave's held data and the bridge's captured data gain 24 flops each. They are ``SDFHx1`` scan flops on the clock leaf and scan enable of a flop of their own register. The hclk flops extend the hclk chain, and the core_clk flops are shared out over the 15 core chains so that their lengths stay within one flop of each other, each going in after the member of its chain nearest to it. The flops are new sinks of the two clock trees, which sign-off's frozen check allows for these 48 flops by name.
+
+Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The router gets the same layers and arguments as the base's detailed route. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched.
+
+``signoff/iag_counters.toml`` signs off the result under a name of its own. It includes the same locked limits, points its design and synthesis files at the patched copy, and freezes ports, pins, pin order, outline, clock tree and placement against the 1.1 database. Its goals for cells added, cells moved and nets routed again were set from the patch before its run.
+

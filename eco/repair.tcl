@@ -1,0 +1,33 @@
+source [file dirname [file normalize [info script]]]/common.tcl
+
+set label $::env(ECO_LABEL)
+set block [load_block $::env(ECO_INPUT)]
+read_parasitics $::env(ECO_INPUT) $::env(OBJECTS_DIR)/6_counters_$label.spef
+report_state "$label routed"
+if {[timing_clean]} {
+  puts "ECO: $label has nothing to repair"
+  close [open $::env(ECO_DONE) w]
+  exit
+}
+
+# REPAIR
+# The extracted block's misses, which only the patch's paths should have
+lassign [snapshot] cells_before pins_before
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+report_state "$label repaired"
+
+lassign [snapshot] cells_after
+if {$cells_after eq $cells_before} {
+  global_route -end_incremental
+  puts "ECO: $label changed no cell, the routed wires stand"
+  close [open $::env(ECO_DONE) w]
+  exit
+}
+
+place_changes $cells_before
+release_changes $label $cells_before $pins_before
+write_db $::env(ECO_OUTPUT)
