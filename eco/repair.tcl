@@ -11,7 +11,18 @@ if {[timing_clean]} {
 }
 
 # REPAIR
-# The extracted block's misses, which only the patch's paths should have
+# The extracted block's misses, which only the patch's paths should have.
+# Start cells keep their size and place, so repair works with buffers and the
+# patch's own cells alone.
+set start_count 0
+foreach line [read_names $::env(OBJECTS_DIR)/counters_start_cells.txt] {
+  set inst [sta::find_instance [lindex $line 0]]
+  if {$inst ne "NULL" && $inst ne ""} {
+    set_dont_touch $inst
+    incr start_count
+  }
+}
+puts "ECO: $start_count start cells held at their size"
 lassign [snapshot] cells_before pins_before
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
