@@ -99,8 +99,8 @@ set new_bits {6 7 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
 
 # WRITE DATA FLOPS
 # The held and captured write data grow from ten bits to 32. Each new flop
-# takes the clock leaf and scan enable of a flop of its own register, and
-# joins a scan chain once it is placed.
+# takes the clock leaf of a flop of its own register, and its scan enable and
+# a place in a scan chain once it is placed.
 proc sibling {format bit} {
   foreach candidate {0 1 2 3 4 5 8 9} {
     lappend siblings [cell [format $format $candidate]]
@@ -113,7 +113,6 @@ foreach bit $new_bits {
   set held [new_cell SDFHx1_ASAP7_75t_L [escaped [format $held_cell $bit]]]
   set buddy [sibling $held_cell $bit]
   hook $held CLK [pin_net $buddy CLK]
-  hook $held SE [pin_net $buddy SE]
   set port [$block findBTerm "ahb_hwdata\[$bit\]"]
   set input [gate BUFx2_ASAP7_75t_L counters_input_$bit [list A [$port getNet]]]
   hook $held D $input
@@ -123,7 +122,6 @@ foreach bit $new_bits {
   set captured [new_cell SDFHx1_ASAP7_75t_L [escaped [format $data_cell $bit]]]
   set buddy [sibling $data_cell $bit]
   hook $captured CLK [pin_net $buddy CLK]
-  hook $captured SE [pin_net $buddy SE]
   hook $captured D $held_data
   hook $captured QN [new_net counters_data_n_$bit]
   lappend new_flops $held $captured
@@ -132,12 +130,14 @@ foreach bit $new_bits {
 # Write data of the true polarity, one inverter a bit for the five counters
 for {set bit 0} {$bit < 32} {incr bit} {
   set flop [cell [format $data_cell $bit]]
-  set write_data($bit) [gate INVx1_ASAP7_75t_R counters_data_$bit [list A [pin_net $flop QN]]]
+  set write_data($bit) [gate INVx2_ASAP7_75t_R counters_data_$bit [list A [pin_net $flop QN]]]
 }
 
 # RESET
-# The counters' reset polarity is taken from the reset tree at the buffer
-# nearest to the counters, so the tree's root keeps its load.
+# The reset reaches the counters' own logic through five buffers, about 500 ps
+# at SS. The patch takes it from the synchronizer's net or its first buffer,
+# whichever is nearer to the counters, and lets it enter one gate ahead of the
+# next-state gates.
 proc center_of {insts} {
   set x 0
   set y 0
@@ -159,45 +159,40 @@ for {set counter 0} {$counter < 5} {incr counter} {
 }
 lassign [center_of $counter_flops] counters_x counters_y
 
-set reset_nets [list [$block findNet core_reset]]
-set best_net NULL
+set root [$block findNet core_reset]
+set best_net $root
 set best_distance -1
-for {set index 0} {$index < [llength $reset_nets]} {incr index} {
-  set net [lindex $reset_nets $index]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set out [eco::output_net $inst]
-    lappend reset_nets $out
-    lassign [center_of [list $inst]] x y
-    set distance [expr {abs($x - $counters_x) + abs($y - $counters_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set best_net $out
-    }
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [center_of [list [$iterm getInst]]] x y
+    set best_distance [expr {abs($x - $counters_x) + abs($y - $counters_y)}]
   }
 }
-if {$best_net eq "NULL"} {
-  utl::error FLW 988 "no buffer found on the core reset"
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  lassign [center_of [list $inst]] x y
+  set distance [expr {abs($x - $counters_x) + abs($y - $counters_y)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set best_net [eco::output_net $inst]
+  }
 }
 puts "ECO: counters take the reset from [$best_net getName], [expr {$best_distance / 1000.0}] um from their centre"
-set reset_n [gate INVx2_ASAP7_75t_R counters_reset_n [list A $best_net]]
+set reset [gate BUFx4_ASAP7_75t_R counters_reset [list A $best_net]]
 
 # ADDRESS DECODE
 set valid_n [pin_net [cell {u_bridge.access_valid$_SDFF_PP0_}] QN]
-set write_n [pin_net [cell {u_bridge.access_write$_DFF_P_}] QN]
+set access_write_n [pin_net [cell {u_bridge.access_write$_DFF_P_}] QN]
 for {set bit 0} {$bit < 10} {incr bit} {
   set address_n($bit) [pin_net [cell "u_bridge.access_addr\[$bit\]\$_DFF_P_"] QN]
 }
 for {set bit 0} {$bit < 4} {incr bit} {
-  set address($bit) [gate INVx1_ASAP7_75t_R counters_address_$bit [list A $address_n($bit)]]
+  set address($bit) [gate INVx2_ASAP7_75t_R counters_address_$bit [list A $address_n($bit)]]
 }
-set upper_a [gate AND3x1_ASAP7_75t_R counters_upper_a [list A $address_n(9) B $address_n(8) C $address_n(7)]]
-set upper_b [gate AND3x1_ASAP7_75t_R counters_upper_b [list A $address_n(6) B $address_n(5) C $address_n(4)]]
-set valid_write [gate NOR2x1_ASAP7_75t_R counters_valid_write [list A $valid_n B $write_n]]
-set write_base [gate AND4x1_ASAP7_75t_R counters_write_base \
-  [list A $valid_write B $reset_n C $upper_a D $upper_b]]
+set upper_a [gate AND3x2_ASAP7_75t_R counters_upper_a [list A $address_n(9) B $address_n(8) C $address_n(7)]]
+set upper_b [gate AND3x2_ASAP7_75t_R counters_upper_b [list A $address_n(6) B $address_n(5) C $address_n(4)]]
+set valid_write [gate NOR2x1_ASAP7_75t_R counters_valid_write [list A $valid_n B $access_write_n]]
 
 # Word addresses 4 to 8, low nibble from bit 3 down
 set nibbles {{0 1 0 0} {0 1 0 1} {0 1 1 0} {0 1 1 1} {1 0 0 0}}
@@ -205,54 +200,56 @@ set nibbles {{0 1 0 0} {0 1 0 1} {0 1 1 0} {0 1 1 1} {1 0 0 0}}
 # COUNTERS
 # A written counter loads the write data, and one that holds all ones keeps
 # it (counters 2 to 4). The start netlist's next state, reset included, stays
-# in place as the third choice. Each select is built twice, for the low and
-# the high half of the counter, to keep the loads per net at 17 or fewer.
+# in place as the other choice. The reset gates only the write and keep
+# terms, so it passes one gate ahead of the next-state gates. The selects are
+# built once for each quarter of a counter to keep their loads at 16 pins.
 for {set counter 0} {$counter < 5} {incr counter} {
-  set inputs [list A $write_base]
-  foreach level [lindex $nibbles $counter] pin {B C D E} bit {3 2 1 0} {
+  set prefix counters_${counter}
+  set inputs {}
+  foreach level [lindex $nibbles $counter] pin {A B C D} bit {3 2 1 0} {
     lappend inputs $pin [expr {$level ? $address($bit) : $address_n($bit)}]
   }
-  set prefix counters_${counter}
-  foreach half {low high} {
-    set select($half) [gate AND5x2_ASAP7_75t_R ${prefix}_write_$half $inputs]
-    set select_n($half) [gate INVx2_ASAP7_75t_R ${prefix}_write_n_$half [list A $select($half)]]
-  }
+  set nibble [gate AND4x1_ASAP7_75t_R ${prefix}_nibble $inputs]
+  set hit [gate AND4x2_ASAP7_75t_R ${prefix}_hit [list A $valid_write B $upper_a C $upper_b D $nibble]]
+  set reset_n [gate INVx2_ASAP7_75t_R ${prefix}_reset_n [list A $reset]]
 
   if {$counter >= 2} {
     set nibble_zero {}
-    for {set nibble 0} {$nibble < 8} {incr nibble} {
+    for {set group 0} {$group < 8} {incr group} {
       set inputs {}
       foreach pin {A B C D} offset {0 1 2 3} {
-        set flop [cell "u_regs.g_counter\[$counter\].count_q\[[expr {4 * $nibble + $offset}]\]\$_SDFF_PN0_"]
+        set flop [cell "u_regs.g_counter\[$counter\].count_q\[[expr {4 * $group + $offset}]\]\$_SDFF_PN0_"]
         lappend inputs $pin [pin_net $flop QN]
       }
-      lappend nibble_zero [gate NOR4xp25_ASAP7_75t_R ${prefix}_ones_$nibble $inputs]
+      lappend nibble_zero [gate NOR4xp25_ASAP7_75t_R ${prefix}_ones_$group $inputs]
     }
     set ones_a [gate AND4x1_ASAP7_75t_R ${prefix}_ones_a [list A [lindex $nibble_zero 0] \
       B [lindex $nibble_zero 1] C [lindex $nibble_zero 2] D [lindex $nibble_zero 3]]]
     set ones_b [gate AND4x1_ASAP7_75t_R ${prefix}_ones_b [list A [lindex $nibble_zero 4] \
       B [lindex $nibble_zero 5] C [lindex $nibble_zero 6] D [lindex $nibble_zero 7]]]
-    foreach half {low high} {
-      set keep($half) [gate AND4x1_ASAP7_75t_R ${prefix}_keep_$half \
-        [list A $ones_a B $ones_b C $reset_n D $select_n($half)]]
-    }
   }
 
-  for {set bit 0} {$bit < 32} {incr bit} {
-    set half [expr {$bit < 16 ? "low" : "high"}]
-    set flop [cell "u_regs.g_counter\[$counter\].count_q\[$bit\]\$_SDFF_PN0_"]
-    set inputs [list A1 $select($half) A2 $write_data($bit) B1 $select_n($half) B2 [pin_net $flop D]]
+  for {set quarter 0} {$quarter < 4} {incr quarter} {
+    set write [gate AND2x4_ASAP7_75t_R ${prefix}_write_$quarter [list A $hit B $reset_n]]
+    set write_n [gate INVx3_ASAP7_75t_R ${prefix}_write_n_$quarter [list A $hit]]
     if {$counter >= 2} {
-      lappend inputs C $keep($half)
-      set next [gate AO221x1_ASAP7_75t_R ${prefix}_next_$bit $inputs]
-    } else {
-      set next [gate AO22x1_ASAP7_75t_R ${prefix}_next_$bit $inputs]
+      set keep [gate AND3x2_ASAP7_75t_R ${prefix}_keep_$quarter [list A $ones_a B $ones_b C $reset_n]]
     }
-    hook $flop D $next
+    for {set bit [expr {8 * $quarter}]} {$bit < 8 * $quarter + 8} {incr bit} {
+      set flop [cell "u_regs.g_counter\[$counter\].count_q\[$bit\]\$_SDFF_PN0_"]
+      set inputs [list A1 $write A2 $write_data($bit) B1 $write_n B2 [pin_net $flop D]]
+      if {$counter >= 2} {
+        lappend inputs C1 $write_n C2 $keep
+        set next [gate AO222x2_ASAP7_75t_R ${prefix}_next_$bit $inputs]
+      } else {
+        set next [gate AO22x1_ASAP7_75t_R ${prefix}_next_$bit $inputs]
+      }
+      hook $flop D $next
+    }
   }
 
   set clock_gate [cell "u_regs.g_counter\[$counter\].u_gate.u_icg"]
-  set enable [gate OR2x2_ASAP7_75t_R ${prefix}_enable [list A [pin_net $clock_gate ENA] B $select(low)]]
+  set enable [gate OR2x2_ASAP7_75t_R ${prefix}_enable [list A [pin_net $clock_gate ENA] B $hit]]
   hook $clock_gate ENA $enable
 }
 
@@ -262,7 +259,7 @@ set counter_low_a [gate AND2x2_ASAP7_75t_R counters_hit_a [list A $address_n(3) 
 set counter_low_b [gate AND4x1_ASAP7_75t_R counters_hit_b \
   [list A $address(3) B $address_n(2) C $address_n(1) D $address_n(0)]]
 set counter_low [gate OR2x2_ASAP7_75t_R counters_hit_low [list A $counter_low_a B $counter_low_b]]
-set write [gate INVx1_ASAP7_75t_R counters_write [list A $write_n]]
+set write [gate INVx1_ASAP7_75t_R counters_write [list A $access_write_n]]
 set counter_write_n [gate NAND3x1_ASAP7_75t_R counters_hit_write_n \
   [list A $write B $counter_low C [gate AND2x2_ASAP7_75t_R counters_upper [list A $upper_a B $upper_b]]]]
 set error_flop [cell {u_bridge.answer_error$_DFF_P_}]
@@ -353,6 +350,35 @@ proc distance {a b} {
   lassign [center_of [list $b]] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
+
+# SCAN ENABLE
+# Each new flop takes the scan enable net of the nearest start flop, at most
+# three new flops to a net, because the enable tree's leaves are loaded to
+# their slew limit already.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+    lappend scan_flops [list $inst {*}[center_of [list $inst]]]
+  }
+}
+set enable_loads {}
+foreach flop $new_flops {
+  lassign [center_of [list $flop]] x y
+  set ranked {}
+  foreach entry $scan_flops {
+    lassign $entry inst fx fy
+    lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $inst]
+  }
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set net [pin_net [lindex $pair 1] SE]
+    if {![dict exists $enable_loads $net] || [dict get $enable_loads $net] < 3} {
+      dict incr enable_loads $net
+      hook $flop SE $net
+      break
+    }
+  }
+}
+puts "ECO: new flops on [dict size $enable_loads] scan enable nets"
 
 proc chain_inst {chains chain position} {
   return [eco::find_inst [ord::get_db_block] [dict get $chains $chain $position]]

@@ -221,14 +221,16 @@ sources.VSS = [
 ]
 
 # ECO GOALS
-# Set from the patch before its run. The gate-level patch adds 365 cells
-# (48 scan flops, 24 input buffers, the write decode, 160 next-state gates and
-# the saturation and error terms) and changes the pins of 692 nets. Repair of
-# the touched paths may add up to a fifth more cells, and the router may move
-# the wires of some neighbours of the nets that it routes again.
+# Set from the patch before its run. The gate-level patch adds 405 cells
+# (48 scan flops, 24 input buffers, 56 inverters of the held and captured
+# data, the write decode, 160 next-state gates and the saturation and error
+# terms) and changes the pins of 748 nets. Repair of the touched paths may add
+# up to a fifth more cells, about one hold buffer for each new port register,
+# and the router may move the wires of some neighbours of the nets that it
+# routes again.
 [[goal]]
 figure = "cells_added"
-max = 440
+max = 490
 
 [[goal]]
 figure = "cells_moved"
