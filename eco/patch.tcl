@@ -512,6 +512,55 @@ foreach chain $core_chains {
   insert_after $chain $position [walk [chain_inst $chains $chain $position] $taken]
 }
 
+# SCAN HOPS
+# A hop of more than 20 um between a new flop and a start cell gets a buffer
+# at its driving end, because start cells keep their size.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc hop_buffer {name net loads near} {
+  set buffer [new_cell BUFx4_ASAP7_75t_R $name]
+  hook $buffer A $net
+  set out [new_net ${name}_y]
+  hook $buffer Y $out
+  foreach iterm $loads {
+    hook [$iterm getInst] [[$iterm getMTerm] getName] $out
+  }
+  lassign [center_of [list $near]] x y
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+lassign [snapshot] cells_before_hops
+set hops 0
+foreach flop $new_flops {
+  set net [pin_net $flop SI]
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [lsearch -exact $added $driver] < 0 && [distance $driver $flop] > 20000} {
+    hop_buffer counters_scan_$hops $net [list [$flop findITerm SI]] $driver
+    incr hops
+  }
+  set far {}
+  foreach iterm [[pin_net $flop QN] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI" && [lsearch -exact $added $inst] < 0 && [distance $inst $flop] > 20000} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far]} {
+    hop_buffer counters_scan_$hops [pin_net $flop QN] $far $flop
+    incr hops
+  }
+}
+puts "ECO: $hops buffers on scan hops of more than 20 um"
+place_changes $cells_before_hops
+
 set lengths {}
 dict for {chain positions} $chains {
   lappend lengths "$chain:[dict size $positions]"

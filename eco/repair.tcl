@@ -11,18 +11,7 @@ if {[timing_clean]} {
 }
 
 # REPAIR
-# The extracted block's misses, which only the patch's paths should have.
-# Start cells keep their size and place, so repair works with buffers and the
-# patch's own cells alone.
-set start_count 0
-foreach line [read_names $::env(OBJECTS_DIR)/counters_start_cells.txt] {
-  set inst [sta::find_instance [lindex $line 0]]
-  if {$inst ne "NULL" && $inst ne ""} {
-    set_dont_touch $inst
-    incr start_count
-  }
-}
-puts "ECO: $start_count start cells held at their size"
+# The extracted block's misses, which only the patch's paths should have
 lassign [snapshot] cells_before pins_before
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -30,6 +19,23 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(T
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 report_state "$label repaired"
+
+# Start cells keep their size and place. A start cell that repair resized
+# takes its own cell back, so that repair stands on buffers and the patch's
+# own cells alone.
+set reverted 0
+foreach line [read_names $::env(OBJECTS_DIR)/counters_start_cells.txt] {
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr reverted
+  }
+}
+puts "ECO: $reverted resized start cells took their own cells back"
+if {$reverted} {
+  report_state "$label reverted"
+}
 
 lassign [snapshot] cells_after
 if {$cells_after eq $cells_before} {

@@ -221,10 +221,10 @@ sources.VSS = [
 ]
 
 # ECO GOALS
-# Set from the patch before its run. The gate-level patch adds 405 cells
+# Set from the patch before its run. The gate-level patch adds 426 cells
 # (48 scan flops, 24 input buffers, 56 inverters of the held and captured
-# data, the write decode, 160 next-state gates and the saturation and error
-# terms) and changes the pins of 748 nets. Repair of the touched paths may add
+# data, the write decode, 160 next-state gates, the saturation and error
+# terms and 21 buffers on long scan hops) and changes the pins of 769 nets. Repair of the touched paths may add
 # up to a fifth more cells, about one hold buffer for each new port register,
 # and the router may move the wires of some neighbours of the nets that it
 # routes again.
