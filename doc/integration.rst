@@ -76,9 +76,9 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
      - ``scan_out[0]``
      - none in the ``func`` mode
 
-The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave 380 of the 35,150 nets without parasitics on the release database (run R14). Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
+The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave about 1% of the nets without parasitics on the release database. Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the release database (run R14) these differences reach 6.7 ps at the slow corner and 8.6 ps at the typical corner, on the setup arc of ``ahb_hwdata[0]``, where the model is early, and 7.9 ps at the fast corner, on the clock-to-output arc of ``egr_out[575]``, where the model is late. On earlier databases they reached 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the database of release 1.2 (run R15) these differences reach 7.1 ps at the slow corner and 8.8 ps at the typical corner, on the setup arc of ``ahb_hwdata[0]``, where the model is early, and 7.9 ps at the fast corner, on the clock-to-output arc of ``egr_out[575]``, where the model is late. On earlier databases they reached 8.6 ps (run R14), 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
@@ -110,7 +110,7 @@ The two clocks are asynchronous. The register bridge is the only crossing inside
    * - ``hresetn``
      - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
 
-The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the release database (run R14, ``func`` mode, extracted wires) they are:
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the database of release 1.1 (run R14, ``func`` mode, extracted wires) they are:
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ Power
 
 ``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
 
-The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the release database (run R14) the static drop is 1.30% on ``VDD`` (9.1 mV) and 2.19% on ``VSS`` (15.3 mV), both worst at a bank, against 3% per rail, at 86.4 mW for the block on the bench's workload. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the database of release 1.2 (run R15) the static drop is 2.19% on ``VSS`` (15.3 mV), worst at a bank, against 3% per rail, at 86.5 mW for the block on the bench's workload. Release 1.1 dropped 1.30% on ``VDD``. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
 
 Placement
 ---------
@@ -251,10 +251,16 @@ Nothing of the top may route across the block, because the abstract obstructs M1
 Known limits
 ------------
 
-- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Release 1.1 is signed off and meets every target of the project's own. Hold inside the block has 0.3 ps of room at the fast corner.
+- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Hold inside the block has 0.9 ps of room at the fast corner in release 1.2.
 - The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
 - Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``.
 - The models hold no power or leakage data and no supply pins. Their cell area is the area of the block's cells, not of its outline.
 - ASAP7 has one set of extraction rules, so the three SPEF files hold the same extraction and differ only in their date line.
 - The block has not yet been placed in a top, and flat timing across a top and the block has not been run.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing at the pins, in the outline or in the supply mesh, so a top that places release 1.1 takes release 1.2 as it stands. The counters become writable (interface specification, section Registers). ``ahb_hwdata`` bits 6, 7 and 10 to 31 are now read by registers of the AHB slave, so the models give them setup and hold arcs like the other write data bits, within the same AHB input budget. The views of release 1.2 are written from the functional ECO's database, and the insertion delays below are those of release 1.1, which moved by less than 7 ps (run R15's record).
+

@@ -337,11 +337,13 @@ Release 1.2 makes the event counters writable (interface specification, section 
 
 - Patches of the RTL, the reference model and the testbench, which ``make counters-src`` applies to a copy under ``build/counters/src``. The bench, mutants and coverage run on that copy through its own design file.
 - The copy is synthesised with the flow's own settings (``make counters-synth``, flow variant ``counters``). That netlist is the reference of sign-off's equivalence check.
-- ``eco/counters.tcl`` makes the change at gate level on the 1.1 database (the timing ECO's ``6_final.odb``). No tool computes a functional patch, so the script names the start registers and nets it builds on and adds the new logic in front of them: the 1.1 next state of each counter bit stays in place as the last choice of a new ``AO22`` or ``AO221``, and the write decode, the all-ones terms and the new clock-gate enables are new cells. Equivalence with the reference netlist is what proves the patch.
+- ``make counters`` makes the change at gate level on the 1.1 database (the timing ECO's ``6_final.odb``). No tool computes a functional patch, so ``eco/patch.tcl`` names the start registers and nets that it builds on and adds the new logic in front of them. The 1.1 next state of each counter bit, reset included, stays in place as one choice of a new ``AO22`` (``SEG_COUNT``, ``WORD_COUNT``) or ``AO222`` (the error counters), and the write decode, the all-ones terms and the new clock-gate enables are new cells. Equivalence with the reference netlist is what proves the patch.
 
 The write data path grows from 10 to 32 bits, so the AHB slave's held data and the bridge's captured data gain 24 flops each. They are ``SDFHx1`` scan flops on the clock leaf and scan enable of a flop of their own register. The hclk flops extend the hclk chain, and the core_clk flops are shared out over the 15 core chains so that their lengths stay within one flop of each other, each going in after the member of its chain nearest to it. The flops are new sinks of the two clock trees, which sign-off's frozen check allows for these 48 flops by name.
 
-Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The router gets the same layers and arguments as the base's detailed route. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched.
+The core reset reaches the counters' own logic through five buffers, about 500 ps at SS, so the patch takes it from the synchronizer's first buffer and lets it gate only the write and keep terms, one gate ahead of the next-state gates. A first patch that took the reset from the end of the tree and passed it through the whole write decode missed setup by 338 ps (run E1). The selects are built once for each quarter of a counter, so that no select drives more than 16 pins.
+
+Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The routed database carries the base's routing layers, layer adjustments and router patches, so the router takes the base's arguments as they are, and every route is judged by the router's own count of violations. Each stage runs in an OpenROAD session of its own and hands a database to the next, because a router stopped by DRT-1231 (a pin without an access point) keeps its aborted pass in memory. After DRT-1231 the next attempt also routes the net of the stalled pin, and a route that ends with violations is kept while the next attempt routes the nets of those violations again. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
 
 ``signoff/iag_counters.toml`` signs off the result under a name of its own. It includes the same locked limits, points its design and synthesis files at the patched copy, and freezes ports, pins, pin order, outline, clock tree and placement against the 1.1 database. Its goals for cells added, cells moved and nets routed again were set from the patch before its run.
 

@@ -231,4 +231,28 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 33,705 placed
      - ``r14-release.rst``
 
-``iag_routed.png`` shows R14's routed database, which equals R13's, drawn by ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
+   * - E1
+     - ``cb8dbf2``
+     - functional ECO of release 1.2 on R14's database: first patch (365 cells), only the changed nets routed (0 router violations), stopped in its first repair round
+     - -337.9
+     - -33,331.5
+     - -23.1
+     - 0
+     - 0
+     - not recorded
+     - 365 added
+     - ``r15-release.rst``
+
+   * - R15
+     - ``1932350`` for 1.1, ``546aac3`` for the functional ECO and sign-off
+     - release 1.1 rebuilt, functional ECO of release 1.2 (426 cells and 27 hold buffers, only changed nets routed), own checks and whole sign-off on both databases, views, release run
+     - +14.9
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 4,980
+     - 34,158 placed
+     - ``r15-release.rst``
+
+``iag_routed.png`` shows R15's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
