@@ -149,7 +149,7 @@ Verdicts
    * - ``make views-only``
      - every view written; models within 7.1, 8.8 and 7.9 ps of flat timing at slow, typical and fast
    * - ``signoff run signoff/iag_counters.toml --release``
-     - @RELEASEVERDICT@
+     - SIGNOFF FAIL, 30 passed with the record and the rebuilt pin order; failed: goals (``nets_rerouted`` 1,104, open in ``signoff/pending``, which the release bars do not allow)
 
 ``runs/signoff.csv`` got its ``iag_counters`` rows from ``signoff run --record`` on R15's database in a second checkout of the same commit, while ``make signoff`` was running. That run failed ``rebuilt`` only because it began before ``make counters-own`` had written the pin order, and the rows were in place before the sign-off of ``make signoff`` compared its record.
 

@@ -42,9 +42,9 @@ Figures are from the release run R15, on the database of release 1.2 unless the 
 
 ## Release
 
-Release 1.2 is the commit that adds its record (`runs/r15-release.rst`). Its layouts were built by `make signoff` in run R15 from a clean clone: release 1.1 from commit `1932350`, and the functional ECO from commit `546aac3`, which changes no file that the 1.1 flow reads. `make views-only` and `signoff run signoff/iag_counters.toml --release` ran on that build. The hand-off views are written by `make views` from the database of release 1.2 into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the 1.2 database, and nothing changed at the pins.
+Release 1.1 (commit `58e9171`, run R14) is the signed-off release. Release 1.2 is built and recorded (`runs/r15-release.rst`) but not signed off: `signoff run signoff/iag_counters.toml --release` on run R15's database passed 30 checks, the record and the rebuilt pin order among them, and failed only the open `nets_rerouted` goal. Its layouts were built by `make signoff` in run R15 from a clean clone: release 1.1 from commit `1932350`, and the functional ECO from commit `546aac3`, which changes no file that the 1.1 flow reads. The hand-off views are written by `make views` from the database of release 1.2 into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. In R15 they were written by `make views-only` on that database. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the 1.2 database, and nothing changed at the pins.
 
-Release 1.1 (commit `58e9171`, run R14) and release 1.0 (commit `b1e1afb`, run R10) have the same pins and outline. Release 1.0's port registers were 30.5 ps from the mean at SS (`runs/r10-release.rst`).
+Releases 1.1 and 1.0 (commit `b1e1afb`, run R10) have the same pins and outline. Release 1.0's port registers were 30.5 ps from the mean at SS (`runs/r10-release.rst`).
 
 ## Open
 
