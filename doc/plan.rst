@@ -343,13 +343,7 @@ The write data path grows from 10 to 32 bits, so the AHB slave's held data and t
 
 The core reset reaches the counters' own logic through five buffers, about 500 ps at SS, so the patch takes it from the synchronizer's first buffer and lets it gate only the write and keep terms, one gate ahead of the next-state gates. A first patch that took the reset from the end of the tree and passed it through the whole write decode missed setup by 338 ps (run E1). The selects are built once for each quarter of a counter, so that no select drives more than 16 pins.
 
-Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again, and every other net keeps its wires as they are. The detailed router moves the wires of nets next to the ones that it routes, whatever their wire type, so each route runs in a scratch copy of the block:
-
-- ``eco/hold.tcl`` turns the wires of every net that is not routed again into special wiring with the same shapes, and writes the copy as DEF. The router takes special wiring as fixed shapes.
-- ``eco/route.tcl`` reads that DEF with the kit's LEFs, sets the base's routing layers and layer adjustments (a DEF does not carry them), and runs the global and the detailed router with the base's arguments on the nets without wires. The route is judged by the router's own count of violations.
-- ``eco/splice.tcl`` copies the new wires net by net into the database, whose other wires stay untouched, and checks that each copy has the same shapes as the route.
-
-An attempt routes a few passes. If violations remain, the held nets that the markers name are released and the next attempt goes on from the wires routed so far, with the released nets starting from their own wires. A router stopped by DRT-1231 (a pin without an access point) releases the held nets within half a micron of the stalled pin's cell, and the next attempt starts again from the same database in a new session, because the stopped router keeps its aborted pass in memory. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched in the same way. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
+Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The routed database carries the base's routing layers, layer adjustments and router patches, so the router takes the base's arguments as they are, and every route is judged by the router's own count of violations. Each stage runs in an OpenROAD session of its own and hands a database to the next, because a router stopped by DRT-1231 (a pin without an access point) keeps its aborted pass in memory. After DRT-1231 the next attempt also routes the net of the stalled pin, and a route that ends with violations is kept while the next attempt routes the nets of those violations again. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
 
 ``signoff/iag_counters.toml`` signs off the result under a name of its own. It includes the same locked limits, points its design and synthesis files at the patched copy, and freezes ports, pins, pin order, outline, clock tree and placement against the 1.1 database. Its goals for cells added, cells moved and nets routed again were set from the patch before its run.
 
