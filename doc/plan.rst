@@ -345,5 +345,7 @@ The core reset reaches the counters' own logic through five buffers, about 500 p
 
 Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The routed database carries the base's routing layers, layer adjustments and router patches, so the router takes the base's arguments as they are, and every route is judged by the router's own count of violations. Each stage runs in an OpenROAD session of its own and hands a database to the next, because a router stopped by DRT-1231 (a pin without an access point) keeps its aborted pass in memory. After DRT-1231 the next attempt also routes the net of the stalled pin, and a route that ends with violations is kept while the next attempt routes the nets of those violations again. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
 
+The router moves the wires of nets next to the ones that it routes, which costs the ECO about 300 nets routed again beyond the 797 that the patch changed (run R15). Holding every other net's wires as special wiring in a scratch copy of the block kept the count at 912 but broke the layout (run R16): the new cells sit under the wires of 436 untouched nets, and the router does not judge a held wire against a cell, both being fixed. The route therefore stays the router's own incremental route.
+
 ``signoff/iag_counters.toml`` signs off the result under a name of its own. It includes the same locked limits, points its design and synthesis files at the patched copy, and freezes ports, pins, pin order, outline, clock tree and placement against the 1.1 database. Its goals for cells added, cells moved and nets routed again were set from the patch before its run.
 

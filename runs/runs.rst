@@ -254,5 +254,27 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 4,980
      - 34,158 placed
      - ``r15-release.rst``
+   * - E2
+     - the scripts of ``eab73fa``, before that commit
+     - functional ECO's route with every other net held as special wiring, on R15's patched database, patch route only (four attempts, 889 nets, router at 0)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 426 added
+     - ``r16-held-route.rst``
+   * - R16
+     - ``62e061f`` for 1.1, ``eab73fa`` for the functional ECO and sign-off
+     - release 1.1 rebuilt (SIGNOFF PASS), functional ECO with held wires (453 cells, 916 nets routed), whole sign-off: fails routing (216), DRC (65) and LVS (21 shorts)
+     - +16.4
+     - 0
+     - +1.1
+     - not recorded
+     - 65
+     - 4,980
+     - 34,158 placed
+     - ``r16-held-route.rst``
 
 ``iag_routed.png`` shows R15's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.

@@ -10,7 +10,7 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Status
 
-Release 1.2 makes the five event counters writable and the three error counters saturating (interface specification, section Registers). It was made as a functional ECO on the signed-off database of release 1.1, which stays the base: `rtl/`, `tb/` and the scripts that build 1.1 are unchanged, and the change is kept as patches and a gate-level script in `eco/` (plan, section Functional ECO). Run R15 built both releases from a clean clone with `make signoff`. On the database of release 1.2 every check of the project's own passes (removed cells, SLVT share, scan shift through all 16 chains, four-state simulation, clock report, pin order), and `signoff run signoff/iag_counters.toml` passed all 30 of its checks but the goals: the functional ECO routed 1,104 nets again against its own goal of 1,000, set before the run. The patch and its repair changed the pins of 797 nets, and the detailed router moved the wires of about 300 of their neighbours as well. The miss stands in `signoff/pending`, so release 1.2 is not signed off. No start cell was moved, resized or removed, and equivalence with the resynthesised RTL, gate simulation, timing, DRC and LVS pass.
+Release 1.2 makes the five event counters writable and the three error counters saturating (interface specification, section Registers). It was made as a functional ECO on the signed-off database of release 1.1, which stays the base: `rtl/`, `tb/` and the scripts that build 1.1 are unchanged, and the change is kept as patches and a gate-level script in `eco/` (plan, section Functional ECO). Run R15 built both releases from a clean clone with `make signoff`. On the database of release 1.2 every check of the project's own passes (removed cells, SLVT share, scan shift through all 16 chains, four-state simulation, clock report, pin order), and `signoff run signoff/iag_counters.toml` passed all 30 of its checks but the goals: the functional ECO routed 1,104 nets again against its own goal of 1,000, set before the run. The patch and its repair changed the pins of 797 nets, and the detailed router moved the wires of about 300 of their neighbours as well. The miss stands in `signoff/pending`, so release 1.2 is not signed off. No start cell was moved, resized or removed, and equivalence with the resynthesised RTL, gate simulation, timing, DRC and LVS pass. Run R16 tried to meet the goal by holding every other net's wires as special wiring while the changed nets were routed (commit `eab73fa`): it routed 912 nets again by sign-off's count, but the layout failed routing (216 markers), DRC (65) and LVS (21 shorts), because the held wires cross the new cells and the router does not judge two fixed objects against each other (`runs/r16-held-route.rst`). Commit `0a8409e` took that route out again, so the ECO is built as in R15. R16 also rebuilt release 1.1 from a clean clone, equal to R15 byte for byte, with SIGNOFF PASS.
 
 Release 1.1 is unchanged and signed off. Run R15 rebuilt it from a clean clone with an empty build folder: its netlist, DEF and chain list equal run R14's, every check of the project's own passes, and its `signoff run` ended in SIGNOFF PASS (30 passed).
 
@@ -48,7 +48,8 @@ Releases 1.1 and 1.0 (commit `b1e1afb`, run R10) have the same pins and outline.
 
 ## Open
 
-- tool: in a new OpenROAD session the router stops with DRT-1231 on `u_calendar.g_bank[0].g_entry[21].entry_q[4]$_DFF_P_/D`, a pin far from the patch, while it routes the functional ECO's nets. Run R15 routed that pin's net (`net11212`) again in a new session, as the stage does after DRT-1231, and the route then closed at 0. The cause inside the router's pin access was not settled, and each such stop costs a pass of about 12 minutes.
+- The `nets_rerouted` goal of the functional ECO (1,000) is missed with the cells where the patch puts them: 436 nets that are not touched have M2 or V1 over the 426 new cells, and holding them leaves the layout broken (run R16). Meeting the goal needs the new cells placed under free M2, or a goal set from this finding before another run.
+- tool: in a new OpenROAD session the router stops with DRT-1231 on `u_calendar.g_bank[0].g_entry[21].entry_q[4]$_DFF_P_/D`, a pin far from the patch, while it routes the functional ECO's nets. Run R15 routed that pin's net (`net11212`) again in a new session, as the stage does after DRT-1231, and the route then closed at 0. The cause inside the router's pin access was not settled, and each such stop costs a pass of about 12 minutes. It did not occur in run R16's routes of the scratch copies, whose pin access covered only the pins of the nets routed.
 - tool: `drt::check_drc` reports about 330 false markers on any routed database of this block, in the router's own session too (run R15's record). The project judges routes by the router's own count only. The timing ECO of 1.1, whose scripts are frozen, still routes every signal net again because of the old reading of these markers.
 - The new core_clk flops are shared over all 15 core chains to keep them within one flop of each other, so their hops reach chain members up to about 80 um away. The 21 longest hops got a buffer at their driving end.
 - Until release 1.2 the reference model left the don't-care mask of an access unset, so from an all-ones start a read value went unchecked. The 1.1 model and its mutant figures have that fault. The 1.2 model gives every field a start value (verification record, section Release 1.2).
