@@ -343,9 +343,11 @@ The write data path grows from 10 to 32 bits, so the AHB slave's held data and t
 
 The core reset reaches the counters' own logic through five buffers, about 500 ps at SS, so the patch takes it from the synchronizer's first buffer and lets it gate only the write and keep terms, one gate ahead of the next-state gates. A first patch that took the reset from the end of the tree and passed it through the whole write decode missed setup by 338 ps (run E1). The selects are built once for each quarter of a counter, so that no select drives more than 16 pins.
 
-Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The routed database carries the base's routing layers, layer adjustments and router patches, so the router takes the base's arguments as they are, and every route is judged by the router's own count of violations. Each stage runs in an OpenROAD session of its own and hands a database to the next, because a router stopped by DRT-1231 (a pin without an access point) keeps its aborted pass in memory. After DRT-1231 the next attempt also routes the net of the stalled pin, and a route that ends with violations is kept while the next attempt routes the nets of those violations again. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
+Each new cell starts at the centre of what it connects to and is legalized with every start cell locked and a site of padding on each side. Only the nets whose pins changed lose their wires and are routed again. The route takes the base's routing layers, layer adjustments and detailed-route arguments, and the database's own global routes of the nets that it routes, and every route is judged by the router's own count of violations. Each stage runs in an OpenROAD session of its own and hands a database to the next, because a router stopped by DRT-1231 (a pin without an access point) keeps its aborted pass in memory; after DRT-1231 the held nets around the pin are released for the next attempt. Setup, hold and slew are then repaired from an extraction of the patched block in rounds, each routing only the nets that it touched. Repair holds every start cell at its size, so it works with buffers and the patch's own cells alone.
 
-The router moves the wires of nets next to the ones that it routes, which costs the ECO about 300 nets routed again beyond the 797 that the patch changed (run R15). Holding every other net's wires as special wiring in a scratch copy of the block kept the count at 912 but broke the layout (run R16): the new cells sit under the wires of 436 untouched nets, and the router does not judge a held wire against a cell, both being fixed. The route therefore stays the router's own incremental route.
+The router moves the wires of nets next to the ones that it routes, whatever their wire type: its own incremental route cost the ECO about 300 untouched nets routed again beyond the 797 that the patch changed (run R15). So each route runs in a scratch copy of the block, started from DEF, in which every net that is not routed again holds its wires as special wiring, router patches included, at their exact size (core wires, whose ends the router does not extend). The router takes them as fixed shapes, and the wires that it makes are copied back into the database opcode by opcode and compared. An attempt routes six passes; the held nets that its remaining markers name, or where they name none, the held nets within 0.5 um of them, are released, and the next attempt goes on from its wires. The sixth attempt has the flow's full count of passes.
+
+A held wire across a new cell is a conflict between two fixed objects, which the router neither reports nor mends. The scan flops have pins and obstructions on M2, so a held M2 wire over one shorts to it (run R16). Before each route, a new cell that meets a held wire on M1, V1 or M2 within its spacing, or whose M1 pin has held M2 over every track across it, moves to the nearest free site where it meets none, within 10 um and with its padding. The held nets that a cell still meets are routed again with the changed ones.
 
 ``signoff/iag_counters.toml`` signs off the result under a name of its own. It includes the same locked limits, points its design and synthesis files at the patched copy, and freezes ports, pins, pin order, outline, clock tree and placement against the 1.1 database. Its goals for cells added, cells moved and nets routed again were set from the patch before its run.
 

@@ -3,6 +3,23 @@ source $eco_dir/common.tcl
 set objects $::env(OBJECTS_DIR)
 file mkdir $objects $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 file delete $objects/counters_rerouted.txt
+# Held nets within this distance (um) of a pin without access or of a router
+# marker are released and routed again in the next attempt.
+if {![info exists ::env(ECO_RELEASE_MARGIN)]} {
+  set ::env(ECO_RELEASE_MARGIN) 0.5
+}
+# A new cell that meets held wires searches free sites this far (um) for one
+# where it meets none, trying at most this many of the nearest.
+if {![info exists ::env(ECO_CLEAR_RADIUS)]} {
+  set ::env(ECO_CLEAR_RADIUS) 10
+}
+if {![info exists ::env(ECO_CLEAR_TRIES)]} {
+  set ::env(ECO_CLEAR_TRIES) 2000
+}
+# Router passes of each attempt but the last, which has the flow's count
+if {![info exists ::env(ECO_HELD_PASSES)]} {
+  set ::env(ECO_HELD_PASSES) 6
+}
 
 # Each stage runs in a session of its own and hands a database to the next.
 # A session that routes cannot route again after DRT-1231 (it keeps the
@@ -26,37 +43,51 @@ proc stage {script settings} {
   error "$script: $message"
 }
 
-# Routes a database that the global router has left ready. After DRT-1231 the
-# next attempt starts again from the same database and also routes the net of
-# the stalled pin. A route that ends with violations is kept, and the next
-# attempt routes only the nets of the violations again.
+# Routes the nets of a database that have no wires, holding every other
+# net's wires: hold.tcl writes a scratch copy in which the other nets are
+# special, route.tcl routes it from that DEF, and splice.tcl copies the new
+# wires into the database. An attempt routes a few passes. If it ends with
+# violations, the held nets that the markers name are released and the next
+# attempt goes on from its wires; after DRT-1231 the held nets around the pin
+# are released and the next attempt starts again from the same database.
 proc route {label input} {
   set output $::objects/6_counters_${label}_routed.odb
   set release $::objects/counters_release_$label.txt
   set stalled $::objects/counters_stalled_$label.txt
+  set route_list $::objects/counters_route_$label.txt
+  set held_def $::objects/6_counters_${label}_held.def
+  set held_guides $::objects/6_counters_${label}_held.guide
+  set scratch $::objects/6_counters_${label}_scratch.odb
   file delete $release
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set partial $::objects/6_counters_${label}_partial$attempt.odb
-    set code [stage route.tcl [list ECO_INPUT $input ECO_OUTPUT $output ECO_RELEASE $release \
-      ECO_STALLED $stalled ECO_PARTIAL $partial ECO_LABEL ${label}_$attempt]]
+  set attempts 6
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set passes [expr {$attempt < $attempts ? $::env(ECO_HELD_PASSES) : $::env(DETAILED_ROUTE_END_ITERATION)}]
+    set settings [list ECO_INPUT $input ECO_RELEASE $release ECO_STALLED $stalled \
+      ECO_ROUTE_LIST $route_list ECO_HELD_DEF $held_def ECO_HELD_GUIDES $held_guides ECO_SCRATCH_OUTPUT $scratch \
+      ECO_LABEL ${label}_$attempt ECO_ROUTE_PASSES $passes]
+    run_stage hold.tcl $settings
+    set code [stage route.tcl $settings]
     switch $code {
       0 {
+        run_stage splice.tcl [concat $settings [list ECO_OUTPUT $output ECO_SPLICE_FINAL 1]]
+        file delete $held_def $held_guides $scratch
         return $output
       }
       3 {
         append_names $release [read_names $stalled]
       }
       4 {
+        set partial $::objects/6_counters_${label}_partial$attempt.odb
+        run_stage splice.tcl [concat $settings [list ECO_OUTPUT $partial ECO_SPLICE_FINAL 0]]
         set input $partial
-        file delete $release
-        append_names $release [read_names $stalled]
+        append_names $release [concat [read_names $route_list] [read_names $stalled]]
       }
       default {
         utl::error FLW 996 "routing of $label stopped with status $code"
       }
     }
   }
-  utl::error FLW 997 "routing of $label did not finish in four attempts"
+  utl::error FLW 997 "routing of $label did not finish in $attempts attempts"
 }
 
 proc run_stage {script settings} {

@@ -581,8 +581,12 @@ dict for {chain positions} $chains {
   }
 }
 close $stream
+
+# SITES CLEAR OF HELD WIRES
+set held_met [clear_sites $added [changed_nets $start_cells $start_pins]]
+check_placement -verbose
 write_db $::env(OBJECTS_DIR)/6_counters_placed.odb
 
 # WIRES OF CHANGED NETS
-release_changes patch $start_cells $start_pins
+release_changes patch $start_cells $start_pins $held_met
 write_db $::env(ECO_OUTPUT)

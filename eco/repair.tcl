@@ -46,5 +46,14 @@ if {$cells_after eq $cells_before} {
 }
 
 place_changes $cells_before
-release_changes $label $cells_before $pins_before
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    lappend changed_cells $inst
+  }
+}
+set held_met [clear_sites $changed_cells [changed_nets $cells_before $pins_before]]
+check_placement -verbose
+release_changes $label $cells_before $pins_before $held_met
 write_db $::env(ECO_OUTPUT)
