@@ -78,7 +78,7 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
 
 The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave about 1% of the nets without parasitics on the release database. Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the database of release 1.2 (run R15) these differences reach 7.1 ps at the slow corner and 8.8 ps at the typical corner, on the setup arc of ``ahb_hwdata[0]``, where the model is early, and 7.9 ps at the fast corner, on the clock-to-output arc of ``egr_out[575]``, where the model is late. On earlier databases they reached 8.6 ps (run R14), 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the database of release 1.2 (run R17) these differences reach 7.5 ps at the slow corner, 9.1 ps at the typical corner and 7.9 ps at the fast corner, all on the setup arc of ``ahb_hwdata[0]``, where the model is early. On earlier databases they reached 8.8 ps (run R15, the first 1.2 database), 8.6 ps (run R14), 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 
@@ -239,7 +239,7 @@ Power
 
 ``VDD`` and ``VSS`` are reached only on M9. Each is a set of straps running from south to north over nearly the whole height of the block, 1.6 um wide at a pitch of 5.4 um, and 2.0 um wide at a pitch of 6.0 um in the middle, where they cross the bank rows. The LEF gives these straps as the supply pins. The top connects to them from above M9, since the LEF obstructs every layer up to M9 over the whole outline.
 
-The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the database of release 1.2 (run R15) the static drop is 2.19% on ``VSS`` (15.3 mV), worst at a bank, against 3% per rail, at 86.5 mW for the block on the bench's workload. Release 1.1 dropped 1.30% on ``VDD``. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
+The drop analysis of the block assumes the bump array of the plan, section Power grid, with each rail fed at the points of its M9 straps under its own pads: 48 points for ``VDD`` and 36 for ``VSS``, listed in the sign-off configuration. Each bank is taken at its Liberty power plus 2.5 mW. On the database of release 1.2 (run R17) the static drop is 2.19% on ``VSS`` (15.3 mV), worst at a bank, against 3% per rail, at 86.5 mW for the block on the bench's workload. Release 1.1 dropped 1.30% on ``VDD``. A top that feeds the block in another way must repeat the drop analysis with its own sources, and its own drop adds to the block's.
 
 Placement
 ---------
@@ -262,5 +262,5 @@ Known limits
 Release 1.2
 -----------
 
-Release 1.2 changes nothing at the pins, in the outline or in the supply mesh, so a top that places release 1.1 takes release 1.2 as it stands. The counters become writable (interface specification, section Registers). ``ahb_hwdata`` bits 6, 7 and 10 to 31 are now read by registers of the AHB slave, so the models give them setup and hold arcs like the other write data bits, within the same AHB input budget. The views of release 1.2 are written from the functional ECO's database, and the insertion delays below are those of release 1.1, which moved by less than 7 ps (run R15's record).
+Release 1.2 changes nothing at the pins, in the outline or in the supply mesh, so a top that places release 1.1 takes release 1.2 as it stands. The counters become writable (interface specification, section Registers). ``ahb_hwdata`` bits 6, 7 and 10 to 31 are now read by registers of the AHB slave, so the models give them setup and hold arcs like the other write data bits, within the same AHB input budget. The views of release 1.2 are written from the functional ECO's database, and the insertion delays above are those of release 1.1. On the database of run R17 the mean ``core_clk`` arrival is within 0.5 ps of release 1.1's and the mean ``hclk`` arrival 6.3 to 9.7 ps later, because the 24 new ``hclk`` flops load the leaves of the data clock gate (run R17's record).
 

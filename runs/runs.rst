@@ -276,5 +276,27 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 4,980
      - 34,158 placed
      - ``r16-held-route.rst``
+   * - E3
+     - probe script on R15's database, not kept
+     - whether R15's routed neighbours could take their start wires back: 1 of 315 with no new shape within 0.1 um, 62 with no overlap
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 426 added
+     - ``r17-clear-sites.rst``
+   * - R17
+     - ``eab73fa`` checkout with the ECO scripts of ``74c791a``, in a copy of R16's build
+     - functional ECO with held wires and new cells moved clear of them (453 cells, 913 nets routed again by sign-off's count), own checks, whole sign-off: every check passes, only the stale pending row fails
+     - +14.7
+     - 0
+     - +1.2
+     - not recorded
+     - 0
+     - 4,980
+     - 34,158 placed
+     - ``r17-clear-sites.rst``
 
 ``iag_routed.png`` shows R15's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.

@@ -10,46 +10,47 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/i
 
 ## Status
 
-Release 1.2 makes the five event counters writable and the three error counters saturating (interface specification, section Registers). It was made as a functional ECO on the signed-off database of release 1.1, which stays the base: `rtl/`, `tb/` and the scripts that build 1.1 are unchanged, and the change is kept as patches and a gate-level script in `eco/` (plan, section Functional ECO). Run R15 built both releases from a clean clone with `make signoff`. On the database of release 1.2 every check of the project's own passes (removed cells, SLVT share, scan shift through all 16 chains, four-state simulation, clock report, pin order), and `signoff run signoff/iag_counters.toml` passed all 30 of its checks but the goals: the functional ECO routed 1,104 nets again against its own goal of 1,000, set before the run. The patch and its repair changed the pins of 797 nets, and the detailed router moved the wires of about 300 of their neighbours as well. The miss stands in `signoff/pending`, so release 1.2 is not signed off. No start cell was moved, resized or removed, and equivalence with the resynthesised RTL, gate simulation, timing, DRC and LVS pass. Run R16 tried to meet the goal by holding every other net's wires as special wiring while the changed nets were routed (commit `eab73fa`): it routed 912 nets again by sign-off's count, but the layout failed routing (216 markers), DRC (65) and LVS (21 shorts), because the held wires cross the new cells and the router does not judge two fixed objects against each other (`runs/r16-held-route.rst`). Commit `0a8409e` took that route out again, so the ECO is built as in R15. R16 also rebuilt release 1.1 from a clean clone, equal to R15 byte for byte, with SIGNOFF PASS.
+Release 1.2 makes the five event counters writable and the three error counters saturating (interface specification, section Registers). It was made as a functional ECO on the signed-off database of release 1.1, which stays the base: `rtl/`, `tb/` and the scripts that build 1.1 are unchanged, and the change is kept as patches and a gate-level script in `eco/` (plan, section Functional ECO). The ECO routes only the nets whose pins changed, with every other net's wires held, and moves each new cell that would meet a held wire to a clear free site first. Run R17 made it with the scripts of commit `74c791a` on release 1.1 as run R16 had rebuilt it: 453 cells added, no start cell moved, resized or removed, and 913 nets routed again by sign-off's count against the goal of 1,000 set before run R15. `signoff run signoff/iag_counters.toml` passed every check on that database, routing (0 violations), DRC and LVS among them, and failed only the pending row of the goal, which is no longer needed and is removed (`runs/r17-clear-sites.rst`). Every check of the project's own passes on it too (removed cells, SLVT share, scan shift through all 16 chains, four-state simulation, clock report, pin order). Runs R15 and R16 had routed 1,104 nets with the router's own incremental route, and 912 with held wires but a layout broken by held wires across the new scan flops.
 
 Release 1.1 is unchanged and signed off. Run R15 rebuilt it from a clean clone with an empty build folder: its netlist, DEF and chain list equal run R14's, every check of the project's own passes, and its `signoff run` ended in SIGNOFF PASS (30 passed).
 
 The RTL was frozen at commit `911ef7d`, and one change followed from run R5's setup report: each merge slice of the packer keeps its own copy of the rotation selects (commit `fc65873`). The SDC's flow mode limits every net to 24 loads before routing (plan, section Repair margins). Since release 1.0 (run R10) the clock tree step gives a slower leaf buffer to every leaf whose port registers come early (plan, section Clock tree). The design is flat, so there is no flat-timing check across levels.
 
-Figures are from the release run R15, on the database of release 1.2 unless the row says otherwise.
+Figures are from run R17, on the database of release 1.2 made with the ECO scripts of commit `74c791a`, unless the row says otherwise.
 
 | Target | Requirement | Measured | Commit and run |
 |---|---|---|---|
-| Throughput | 300 Gb/s at every frame size | 340 Gb/s line rate, lowest phase (65 bytes) | `546aac3`, run R15 |
-| Word latency | at most 7 cycles | 3 cycles | `546aac3`, run R15 |
-| Size | about 48,000 instances, `CAL_DEPTH` 64 to 128 | 22,895 cells at synthesis of the patched RTL with `CAL_DEPTH` 128, 34,158 cells placed and routed (73,762 instances with taps and fill) | `546aac3`, run R15 |
-| core_clk at SS | 1.0 GHz | +14.9 ps setup slack (sign-off; +18.5 ps on 1.1) | `546aac3`, run R15 |
-| Hold, every mode and corner | 0 ps | +0.9 ps (FF; +0.3 ps on 1.1) | `546aac3`, run R15 |
-| Slew, capacitance | 0.32 ns | no pin over either limit (sign-off, electrical) | `546aac3`, run R15 |
-| Port-register skew | 50 ps (sign-off), 30 ps (own clock report) | 24.3 ps from the mean at SS, 18.5 ps at FF (own clock report) | `546aac3`, run R15 |
-| Clock slew | 60 ps | 54.9 ps at TT (sign-off) | `546aac3`, run R15 |
-| Router violations, DRC, LVS | none | 0, pass, pass | `546aac3`, run R15 |
-| hclk | 250 MHz | met | `546aac3`, run R15 |
-| Removed cells | 0 at every stage | 0 from synthesis to the database of 1.2 | `546aac3`, run R15 |
-| SLVT share | at most 28% | 0.38% routed | `546aac3`, run R15 |
-| Outline | about 1.5:1, from 46%; die at most 13,232 um2 | unchanged from 1.1: 90.288 x 135.540 um core, 56.6% routed with the banks; die 94.608 x 139.860 um (13,231.9 um2) | `546aac3`, run R15 |
-| Power | | 86.5 mW on the workload, 64.4 mW of it in the banks | `546aac3`, run R15 |
-| Static drop | 3% per rail | 2.19% worst rail (VSS), each bank at its Liberty power plus 2.5 mW | `546aac3`, run R15 |
-| Coverage | 90% of lines and branches | 100% of lines and branches on the patched RTL | `546aac3`, run R15 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught on the patched RTL | `546aac3`, run R15 |
-| Functional ECO | no start cell moved, routing confined to the touched nets | 453 cells added, 0 start cells moved, resized or removed; 1,104 nets routed again against the goal of 1,000 (797 changed by the patch and its repair) | `546aac3`, run R15 |
-| Timing models | within 10 ps of flat timing | 7.1 / 8.8 / 7.9 ps worst at slow / typical / fast | `546aac3`, run R15 (`make views-only`) |
+| Throughput | 300 Gb/s at every frame size | 340 Gb/s line rate, lowest phase (65 bytes) | `74c791a`, run R17 |
+| Word latency | at most 7 cycles | 3 cycles | `74c791a`, run R17 |
+| Size | about 48,000 instances, `CAL_DEPTH` 64 to 128 | 22,895 cells at synthesis of the patched RTL with `CAL_DEPTH` 128, 34,158 cells placed and routed (73,778 instances with taps and fill) | `74c791a`, run R17 |
+| core_clk at SS | 1.0 GHz | +14.7 ps setup slack (sign-off; +18.5 ps on 1.1) | `74c791a`, run R17 |
+| Hold, every mode and corner | 0 ps | +1.2 ps (FF; +0.3 ps on 1.1) | `74c791a`, run R17 |
+| Slew, capacitance | 0.32 ns | no pin over either limit (sign-off, electrical) | `74c791a`, run R17 |
+| Port-register skew | 50 ps (sign-off), 30 ps (own clock report) | 24.3 ps from the mean at SS, 18.6 ps at FF (own clock report) | `74c791a`, run R17 |
+| Clock slew | 60 ps | 54.9 ps at TT (sign-off) | `74c791a`, run R17 |
+| Router violations, DRC, LVS | none | 0, pass, pass | `74c791a`, run R17 |
+| hclk | 250 MHz | met | `74c791a`, run R17 |
+| Removed cells | 0 at every stage | 0 from synthesis to the database of 1.2 | `74c791a`, run R17 |
+| SLVT share | at most 28% | 0.38% routed | `74c791a`, run R17 |
+| Outline | about 1.5:1, from 46%; die at most 13,232 um2 | unchanged from 1.1: 90.288 x 135.540 um core, 56.6% routed with the banks; die 94.608 x 139.860 um (13,231.9 um2) | `74c791a`, run R17 |
+| Power | | 86.5 mW on the workload, 64.4 mW of it in the banks | `74c791a`, run R17 |
+| Static drop | 3% per rail | 2.19% worst rail (VSS), each bank at its Liberty power plus 2.5 mW | `74c791a`, run R17 |
+| Coverage | 90% of lines and branches | 100% of lines and branches on the patched RTL | `74c791a`, run R17 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught on the patched RTL | `74c791a`, run R17 |
+| Functional ECO | no start cell moved, routing confined to the touched nets | 453 cells added, 0 start cells moved, resized or removed; 913 nets routed again by sign-off's count against the goal of 1,000 (1,104 in run R15) | `74c791a`, run R17 |
+| Timing models | within 10 ps of flat timing | 7.5 / 9.1 / 7.9 ps worst at slow / typical / fast | `74c791a`, run R17 (`make views-only`) |
 
 ## Release
 
-Release 1.1 (commit `58e9171`, run R14) is the signed-off release. Release 1.2 is built and recorded (`runs/r15-release.rst`) but not signed off: `signoff run signoff/iag_counters.toml --release` on run R15's database passed 30 checks, the record and the rebuilt pin order among them, and failed only the open `nets_rerouted` goal. Its layouts were built by `make signoff` in run R15 from a clean clone: release 1.1 from commit `1932350`, and the functional ECO from commit `546aac3`, which changes no file that the 1.1 flow reads. The hand-off views are written by `make views` from the database of release 1.2 into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. In R15 they were written by `make views-only` on that database. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the 1.2 database, and nothing changed at the pins.
+Release 1.1 (commit `58e9171`, run R14) is the signed-off release. Release 1.2 is not signed off yet: its database of run R17 passes every check of `signoff run signoff/iag_counters.toml`, but the release run from a clean clone, `make signoff`, `make views` and `signoff run signoff/iag_counters.toml --release`, has not been run on it. Run R15's release run of 1.2 (`runs/r15-release.rst`) was made with the router's own incremental route and failed the `nets_rerouted` goal. The hand-off views are written by `make views` from the database of release 1.2 into `build/flow/views/`: the routed database, GDS, LEF, the netlist with and without supplies, a Liberty model and a SPEF for each corner, and the SDC of each mode. In R17 they were written by `make views-only` and their models checked against flat timing. The integration notes describe them and how they were checked. The pin order files in `doc/pins/` equal the ones written from the 1.2 database, and nothing changed at the pins.
 
 Releases 1.1 and 1.0 (commit `b1e1afb`, run R10) have the same pins and outline. Release 1.0's port registers were 30.5 ps from the mean at SS (`runs/r10-release.rst`).
 
 ## Open
 
-- The `nets_rerouted` goal of the functional ECO (1,000) is missed with the cells where the patch puts them: 436 nets that are not touched have M2 or V1 over the 426 new cells, and holding them leaves the layout broken (run R16). Meeting the goal needs the new cells placed under free M2, or a goal set from this finding before another run.
-- tool: in a new OpenROAD session the router stops with DRT-1231 on `u_calendar.g_bank[0].g_entry[21].entry_q[4]$_DFF_P_/D`, a pin far from the patch, while it routes the functional ECO's nets. Run R15 routed that pin's net (`net11212`) again in a new session, as the stage does after DRT-1231, and the route then closed at 0. The cause inside the router's pin access was not settled, and each such stop costs a pass of about 12 minutes. It did not occur in run R16's routes of the scratch copies, whose pin access covered only the pins of the nets routed.
+- The functional ECO's held route releases the held nets within 0.5 um of a marker that names no held net. In run R17 one spacing marker between a routed net and the supply released 31 held nets, more than a fifth of the 143 untouched nets that the ECO routed again.
+- Seven of the new scan flops found no site clear of held wires among the 2,000 nearest (run R17), so the held nets across them were routed again. The test of a site is the project's own estimate of the rules (17 nm across a layer, 36 nm along it, 45 nm around a pin's access), not the router's; sign-off's routing, DRC and LVS checks judge the result.
+- tool: in a new OpenROAD session the router stops with DRT-1231 on `u_calendar.g_bank[0].g_entry[21].entry_q[4]$_DFF_P_/D`, a pin far from the patch, while it routes the functional ECO's nets. Run R15 routed that pin's net (`net11212`) again in a new session, as the stage does after DRT-1231, and the route then closed at 0. The cause inside the router's pin access was not settled, and each such stop costs a pass of about 12 minutes. It did not occur in the routes of the scratch copies of runs R16 and R17, whose pin access covered only the pins of the nets routed.
 - tool: `drt::check_drc` reports about 330 false markers on any routed database of this block, in the router's own session too (run R15's record). The project judges routes by the router's own count only. The timing ECO of 1.1, whose scripts are frozen, still routes every signal net again because of the old reading of these markers.
 - The new core_clk flops are shared over all 15 core chains to keep them within one flop of each other, so their hops reach chain members up to about 80 um away. The 21 longest hops got a buffer at their driving end.
 - Until release 1.2 the reference model left the don't-care mask of an access unset, so from an all-ones start a read value went unchecked. The 1.1 model and its mutant figures have that fault. The 1.2 model gives every field a start value (verification record, section Release 1.2).
