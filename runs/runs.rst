@@ -299,4 +299,4 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 34,158 placed
      - ``r17-clear-sites.rst``
 
-``iag_routed.png`` shows R15's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
+``iag_routed.png`` shows R17's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.

@@ -4,7 +4,7 @@ Malegaon-IAG is the segment-packing ingress aggregator of a 9.6 Tb/s switch ASIC
 
 ![Routed layout](runs/iag_routed.png)
 
-The routed database of release 1.2 (run R15): banks in grey along the north and south edges, register columns at the west and east edges, the packer in the centre, flops orange, buffers green, clock gates magenta and other logic blue. The placed design of run P1 is in `runs/iag_placed.png`.
+The routed database of release 1.2 (run R17): banks in grey along the north and south edges, register columns at the west and east edges, the packer in the centre, flops orange, buffers green, clock gates magenta and other logic blue. The placed design of run P1 is in `runs/iag_placed.png`.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review (`doc/design_review.rst`), the verification record (`doc/verification.rst`) and the integration notes (`doc/integration.rst`). Runs and their records are in `runs/`.
 
