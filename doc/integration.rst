@@ -78,7 +78,7 @@ Each model is compared with flat timing of ``iag.v`` and the SPEF of its own cor
 
 The check fails at a corner when a figure of the model and the flat figure differ by more than 10 ps, when a compared port has no arc of its kind in the model or an output has no clock-to-output arc at all, when a model, the netlist, the SPEF, the SDC or a cell Liberty file is missing or empty, or when more than 5% of the nets have no parasitics after the SPEF is read. Tie cells and unloaded outputs leave about 1% of the nets without parasitics on the release database. Each FAIL line names the corner, the port, the arc and the edge, with both figures. The logs are ``checks/views_slow.log``, ``checks/views_typical.log`` and ``checks/views_fast.log`` under ``FLOW_WORK``, with one line for each figure.
 
-The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the database of release 1.2 (run R17) these differences reach 7.5 ps at the slow corner, 9.1 ps at the typical corner and 7.9 ps at the fast corner, all on the setup arc of ``ahb_hwdata[0]``, where the model is early. On earlier databases they reached 8.8 ps (run R15, the first 1.2 database), 8.6 ps (run R14), 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
+The tolerance follows from what a model cannot hold. Without the driver and the load, the model and flat timing agree within 0.001 ps on all 50 figures at every corner, so the model's load table adds no error of its own. The driver and the load then show three simplifications of the model. It was written for a clock edge and an input edge of zero slew at the ports, and its load table continues the driving cell's own table without the wire of the port net inside the block. On the database of release 1.2 (runs R17 and R18) these differences reach 7.5 ps at the slow corner and 9.1 ps at the typical corner, on the setup arc of ``ahb_hwdata[0]``, where the model is early, and 7.9 ps at the fast corner, on that arc and on the clock-to-output arc of ``egr_out[575]``, where the model is late. On earlier databases they reached 8.8 ps (run R15, the first 1.2 database), 8.6 ps (run R14), 8.0 ps (run R10) and 7.7 ps (run R5). We allow 10 ps, which is 1% of the ``core_clk`` period. Because the model can be early or late by that much, a top that meets a port of the block with less than 10 ps of slack on the models should time that port flat.
 
 The bad cases of the check are a model with one clock-to-output arc 50 ps late, a model without a setup arc, a missing model and a SPEF with one net of six, all on a block of four cells. ``make check-scripts`` runs them.
 

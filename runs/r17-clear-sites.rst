@@ -96,7 +96,7 @@ Every check passed, the goals ``cells_added`` 453 (at most 490), ``cells_moved``
 Own checks and views
 --------------------
 
-``make counters-own`` passed on R17's database: no removed cell from synthesis to the routed database (73,778 instances), SLVT share 0.38% of 34,158 cells, scan shift through all 16 chains (502 shifts), four-state simulation, the clock report at every corner (port registers 24.3 ps from the mean at SS, 20.0 ps at TT and 18.6 ps at FF; clock slew 64.6 ps at SS in the project's own report, 54.9 ps at TT) and the pin order. ``make views-only`` wrote the views, and the models are within 7.5, 9.1 and 7.9 ps of flat timing at slow, typical and fast, all on the setup arc of ``ahb_hwdata[0]``. Against release 1.1 as sign-off measured it in run R16, the mean ``core_clk`` arrival moved by 0.25 to 0.46 ps and the mean ``hclk`` arrival 6.3 to 9.7 ps later (FF to SS), since the 24 new ``hclk`` flops load the leaves of the data clock gate.
+``make counters-own`` passed on R17's database: no removed cell from synthesis to the routed database (73,778 instances), SLVT share 0.38% of 34,158 cells, scan shift through all 16 chains (502 shifts), four-state simulation, the clock report at every corner (port registers 24.3 ps from the mean at SS, 20.0 ps at TT and 18.6 ps at FF; clock slew 64.6 ps at SS in the project's own report, 54.9 ps at TT) and the pin order. ``make views-only`` wrote the views, and the models are within 7.5, 9.1 and 7.9 ps of flat timing at slow, typical and fast, on the setup arc of ``ahb_hwdata[0]`` (at fast also on the clock-to-output arc of ``egr_out[575]``). Against release 1.1 as sign-off measured it in run R16, the mean ``core_clk`` arrival moved by 0.25 to 0.46 ps and the mean ``hclk`` arrival 6.3 to 9.7 ps later (FF to SS), since the 24 new ``hclk`` flops load the leaves of the data clock gate.
 
 Not run
 -------

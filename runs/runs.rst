@@ -298,5 +298,16 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 4,980
      - 34,158 placed
      - ``r17-clear-sites.rst``
+   * - R18
+     - ``0e32652`` for 1.1, ``74c791a`` for the functional ECO, ``4eaadd3`` for sign-off
+     - release run of 1.2 from a clean clone: release 1.1 rebuilt (SIGNOFF PASS), functional ECO equal to R17's byte for byte, own checks, views, SIGNOFF PASS on 1.2 and on its release run
+     - +14.7
+     - 0
+     - +1.2
+     - not recorded
+     - 0
+     - 4,980
+     - 34,158 placed
+     - ``r18-release.rst``
 
-``iag_routed.png`` shows R17's database of release 1.2, drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
+``iag_routed.png`` shows R17's database of release 1.2 (equal to R18's), drawn by the script of ``make routed-picture``. ``iag_placed.png`` is the layout picture of P1's placed database, drawn by ``make picture`` (``flow/floorplan/picture.tcl``). Banks are grey, flops orange, clock gates magenta, buffers and inverters green and other cells blue.
