@@ -161,4 +161,4 @@ Weaknesses of release 1.2
 
 - The cycle inside the access is not visible at the ports. A write that counts the event of its own cycle on top of the written value therefore looks the same as a write performed one cycle earlier, and no run can tell them apart. The bench checks that an event never displaces the written value, and the model holds the exact rule.
 - Until release 1.2 the model left the don't-care mask of an access unset. From a start of all ones, which the mutant check tries first for every run, that mask is all ones and any read value passes. The 1.1 model has the same fault, so its mutant figures above may count runs in which read values went unchecked. Every field of an access now has a start value.
-- The counter tests ran at gate level on the netlist of release 1.2 only as part of sign-off's gate simulation in run R15, not in CI.
+- The counter tests ran at gate level on the netlist of release 1.2 only as part of sign-off's gate simulation in runs R15, R17 and R18, not in CI.
