@@ -44,7 +44,7 @@
       "+test=idle +seed=7",
       "+test=ahb,counters +seed=8",
       "+test=reset_first,counters_reset +seed=9",
-      "+test=reset_cross +seed=10",
+      "+test=reset_cross,reset_words +seed=10",
       "+test=random +seed=11 +verilator+rand+reset+2",
       "+test=random2 +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]

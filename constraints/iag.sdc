@@ -91,12 +91,13 @@ if {$mode eq "shift"} {
   if {$mode eq "flow"} {
     set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
-    # The scan controls are held by case analysis in func and switch only in
-    # shift, which sign-off times at 10 ns. The flow leaves them free so that
-    # repair sees the shift paths' hold, and gives their setup the shift period.
-    set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
-    # Hold stays at the launch edge, as in shift.
-    set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+    # The scan controls are held by case analysis in both sign-off modes, so
+    # only the flow times a change of them, at the switch between shift and
+    # capture with both clocks at the 10 ns of scan test. Into the core_clk
+    # flops and clock gates their setup gets those 10 ns.
+    set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+    # Hold stays at the launch edge.
+    set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   }
   set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_in
   set_input_delay {*}$core_outside -min 0 $core_scan_in
@@ -118,6 +119,16 @@ set_output_delay {*}$ahb_outside -max $ahb_output_delay $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 set_input_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[15]}]
+if {$mode eq "flow"} {
+  # The scan controls into the hclk flops and clock gates, timed as into the
+  # core_clk ones: 40% of the clock, and two hclk cycles (8 ns) of the 10 ns
+  # of scan test for setup.
+  set_input_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] -add_delay [get_ports {scan_en test_mode}]
+  set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
+  set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+  # Hold stays at the launch edge.
+  set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+}
 set_output_delay {*}$ahb_outside -max [expr {0.4 * $ahb_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[15]}]
 
@@ -135,10 +146,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 if {$mode eq "flow"} {
-  # The flow times scan_en against core_clk alone, so its paths to the hclk
-  # flops' SE pins fall under the crossing bound above. Those pins switch only
-  # in shift, where sign-off times them against hclk at 10 ns.
-  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+  # Each scan control is one input timed against each clock by its own input
+  # delay above. The pairing of the core_clk delay with an hclk flop, or of the
+  # hclk delay with a core_clk flop, is no path: they would otherwise fall
+  # under the crossing bounds.
+  set_false_path -from [get_clocks core_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+  set_false_path -from [get_clocks hclk] -through [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
 }
 
 # ASYNCHRONOUS RESET INPUT

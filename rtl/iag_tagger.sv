@@ -94,13 +94,15 @@ module iag_tagger (
   end
 
   // WORD REGISTER
+  // The gate stays shut in reset, so that the word register keeps the last
+  // issued word through a core reset.
   for (genvar group = 0; group < 8; group++) begin : g_word_slice
     logic        gated_clk;
     logic [63:0] slice_q;
 
     iag_clock_gate u_gate (
       .clk         (clk),
-      .enable      (merge_issue),
+      .enable      (merge_issue & ~reset),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
     );

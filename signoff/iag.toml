@@ -62,8 +62,8 @@ reason = "held on core_clk before the acknowledge toggle flips, loaded on hclk o
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[2*]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "bursts are served beat by beat and protection is not used; SEQ and NONSEQ are served alike; no register field uses bits 7:6 or lies above bit 9"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served beat by beat and protection is not used; SEQ and NONSEQ are served alike"
 
 # PIN ORDER
 # The committed pin order of each edge, against the files make pin-order writes from this layout.

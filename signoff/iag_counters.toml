@@ -1,3 +1,8 @@
+# Sign-off configuration of release 1.2: the writable counters as a functional
+# ECO on the database of release 1.1. It runs at commit 3fef33b, the release
+# 1.2 commit, where the paths below and the make targets that build them are;
+# eco/release-1.2/ keeps 1.2's patches, gate-level patch, stage runner and
+# design file. Release 2.0 is signed off with signoff/iag.toml.
 include = "signoff/iag.limits.toml"
 design = "eco/design.json"
 patience = 3

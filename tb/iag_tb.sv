@@ -182,6 +182,8 @@ module iag_tb;
   longint       meter_frames = 0;
   int           max_latency = 0;
   longint       words_seen = 0;
+  logic [511:0] issued_data = '0;      // word_data of the last word on the port
+  bit           issued_known = 0;
 
   // AHB MASTER STATE
   typedef struct {
@@ -246,6 +248,7 @@ module iag_tb;
     model.collect(t);
     if (t >= model.check_from && t >= 6)
       check_ports(t);
+    check_held_word();
     if (t >= 4 && egr_out !== egr_hist[(t - 2) & 3])
       fail($sformatf("egr_out differs from egr_in two cycles earlier in bits %s", diff_bits(egr_out, egr_hist[(t - 2) & 3])));
     drive_segment(t);
@@ -258,6 +261,24 @@ module iag_tb;
     while (model.problems.size() > 0)
       fail(model.problems.pop_front());
   endtask
+
+  // Between words word_data keeps the last issued word, also through a core
+  // reset, which clears only word_valid and the descriptors. It is undefined
+  // until the first word after power-up.
+  function automatic void check_held_word();
+    if (word_valid === 1'b1) begin
+      issued_data = word_data;
+      issued_known = 1;
+    end else if (issued_known && word_data !== issued_data) begin
+      for (int l = 0; l < 8; l++)
+        if (word_data[64*l +: 64] !== issued_data[64*l +: 64]) begin
+          fail($sformatf("word_data changed without a word%s: lane %0d was %016x, now %016x",
+                         model.in_reset ? " in a core reset" : "", l, issued_data[64*l +: 64], word_data[64*l +: 64]));
+          break;
+        end
+      issued_data = word_data;
+    end
+  endfunction
 
   function automatic string diff_bits(logic [575:0] seen, logic [575:0] wanted);
     for (int i = 0; i < 576; i++)
@@ -1514,6 +1535,33 @@ module iag_tb;
     read_all_counters();
   endtask
 
+  // TEST: RESET_WORDS
+  // Core resets with words in flight: every entry grants one of channels 0 to
+  // 3, and every grant is answered with a 64-byte packet, so that a word is
+  // issued in most cycles. Each reset is held low for about 30 core cycles and
+  // comes at a different phase of the calendar; word_data must keep the last
+  // issued word until the first word after the reset.
+  task automatic test_reset_words();
+    traffic_off();
+    for (int c = 0; c < 4; c++)
+      traffic(c, 64, 64);
+    plan_pattern('{0, 1, 2, 3});
+    for (int r = 0; r < 8; r++) begin
+      load_plan();
+      wait_core(8 + int'($urandom % 40));
+      if (word_valid !== 1'b1 && !issued_known)
+        fail("bench: no word was issued before the reset");
+      start_reset(RESET_CORE);
+      core_release_at = hcyc + 8;
+      while (core_release_at >= 0)
+        @(posedge hclk);
+      wait_grants();
+      wait_core(16);
+    end
+    traffic_off();
+    wait_core(16);
+  endtask
+
   // TEST: RESET_CROSS
   task automatic test_reset_cross();
     int kinds[$] = '{RESET_H, RESET_CORE, RESET_BOTH};
@@ -2029,6 +2077,7 @@ module iag_tb;
         "ahb": test_ahb();
         "reset_first": test_reset_first();
         "reset_cross": test_reset_cross();
+        "reset_words": test_reset_words();
         "random": test_random(0);
         "random2": test_random(1);
         "counters": test_counters();
