@@ -98,7 +98,7 @@ Clocks and modes
      - 250 MHz
      - The AHB slave and its side of the register bridge
 
-The two clocks are asynchronous. The register bridge is the only crossing inside the block, and every path across it is bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency``, with hold false. Both clocks must run during a reset, and the resets may come in any order and overlap. The minimum reset lengths, from the interface specification, section Resets:
+The two clocks are asynchronous. The register bridge is the only crossing inside the block, and every path across it is bounded to 1.0 ns by ``set_max_delay -ignore_clock_latency``, with hold false. Either clock may run slower than rated, if ``core_clk`` stays at least four times as fast as ``hclk``. Both clocks must run during a reset; ``hclk`` may stop while no transfer is in flight, outside a reset. The resets may come in any order and overlap. The minimum reset lengths, from the interface specification, section Resets:
 
 .. list-table::
    :header-rows: 1

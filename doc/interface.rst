@@ -21,12 +21,12 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.0 GHz. Either clock may run slower than rated, if ``core_clk`` stays at least four times as fast as ``hclk``.
    * - ``hclk``
      - in
      - 1
      -
-     - AHB clock, 250 MHz, asynchronous to ``core_clk``
+     - AHB clock, 250 MHz, asynchronous to ``core_clk``. Slower rates: see ``core_clk``.
    * - ``core_rst_n``
      - in
      - 1
@@ -240,7 +240,7 @@ Two rules keep a third packet out of every word:
 - A packet that starts and ends in one word is padded to lane 7, and the word is issued at once. The channel's next packet starts at lane 0 of a new word.
 - Because a segment without EOP always carries eight lanes, ``fill`` changes only at a packet end, at a flush, and when a packet is closed in error.
 
-The only exception to the packing rule is the idle flush. When ``FLUSH_IDLE`` is not 0, a channel that holds a finished tail (packet closed, ``fill`` above 0) and sees ``FLUSH_IDLE`` granted slots in a row without a segment issues the tail as a short word in the last of those slots. The count is kept per channel, saturates at 15 and restarts at every segment of the channel, also a dropped one. The tail is issued in the first granted slot without a segment whose count reaches or passes ``FLUSH_IDLE``, so lowering ``FLUSH_IDLE`` below a count already reached issues the tail at the channel's next such slot. Its next packet starts at lane 0.
+The idle flush and the flush entry (step 5) are the exceptions to the packing rule. When ``FLUSH_IDLE`` is not 0, a channel that holds a finished tail (packet closed, ``fill`` above 0) and sees ``FLUSH_IDLE`` granted slots in a row without a segment issues the tail as a short word in the last of those slots. The count is kept per channel, saturates at 15 and restarts at every segment in a slot of the channel, also one dropped under step 1. A segment dropped for its slot leaves the idle count of ``seg_chan`` as it is. The tail is issued in the first granted slot without a segment whose count reaches or passes ``FLUSH_IDLE``, so lowering ``FLUSH_IDLE`` below a count already reached issues the tail at the channel's next such slot. Its next packet starts at lane 0.
 
 Each slot of channel ``c`` with state ``fill`` = ``f``, open = ``o``, residue lanes ``R``, tail end byte ``b`` and tail error ``e`` is handled as follows. A word, where one is issued, is on the port in cycle ``k + 4``.
 
@@ -383,13 +383,14 @@ These accesses end with ERROR and change nothing:
 - a write to a read-only register (``STATUS``, ``LOST_LO``, ``LOST_HI``)
 - a write to ``CAL_ENTRY`` while ``SWAP_PENDING`` is 1
 - any access while the core is in reset, also one that was waiting for the core when the reset came
+- any access whose address phase is taken while the core is in reset, also when its data phase ends after the release
 
 Where requests meet
 -------------------
 
 The core performs each register access in one ``core_clk`` cycle between the ``hclk`` edge that takes its address phase and the edge that ends its data phase, called the cycle inside the access below. Which cycle that is depends on the phase of the two clocks and is not specified. The core performs one access at a time, in bus order.
 
-A counter takes the event of a slot acting in cycle ``k`` in cycle ``k + 4``, the cycle in which a word issued in that slot is on ``word_*``, three cycles after the slot's segment. A read performed in cycle ``r`` returns the events taken up to cycle ``r - 1``. A write performed in cycle ``w`` replaces the events taken up to cycle ``w``, and the events taken from cycle ``w + 1`` on are counted on top of the written value.
+A counter takes the event of a slot acting in cycle ``k`` in cycle ``k + 4``, the cycle in which a word issued in that slot is on ``word_*``, three cycles after the slot's segment. A read performed in cycle ``r`` returns the events taken up to cycle ``r - 1``. A write performed in cycle ``w`` replaces the events taken up to cycle ``w``, and the events taken from cycle ``w + 1`` on are counted on top of the written value. A slot acting in cycle ``k`` sets or clears its lost flag in cycle ``k + 2``, and a read of ``LOST_LO`` or ``LOST_HI`` performed in cycle ``r`` shows the changes up to cycle ``r - 1``.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,7 @@ A counter takes the event of a slot acting in cycle ``k`` in cycle ``k + 4``, th
    * - ``CAL_ENTRY`` of the active bank
      - Not addressable. Writes and reads always reach the inactive bank.
    * - ``CONTROL`` written during traffic
-     - The new ``FLUSH_IDLE`` applies from one cycle inside the access. Idle counts are kept.
+     - A ``CONTROL`` write performed in cycle ``w`` applies to the slots acting from cycle ``w`` on. Idle counts are kept.
    * - A counter read while counting
      - The value of one cycle inside the access. Whether an event in that window is included is free.
    * - A counter written while counting
@@ -426,7 +427,7 @@ A counter takes the event of a slot acting in cycle ``k`` in cycle ``k + 4``, th
    * - Access in the first cycle after ``hresetn`` rises
      - Served normally
    * - ``hresetn`` falls during an access
-     - The access is abandoned. A write whose request had reached the core may have been performed. No write is performed twice, and no register changes otherwise.
+     - The access is abandoned. A write whose request had reached the core may have been performed, before ``hresetn`` rises. No write is performed twice, and no register changes otherwise.
    * - ``core_rst_n`` falls during an access
      - ERROR, and the write is not performed after the reset. An access that the core answered before it saw the reset may still end OKAY, up to 20 ``core_clk`` cycles after ``core_rst_n`` falls. The reset then clears what it wrote.
 
@@ -446,4 +447,4 @@ Resets
      - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
      - AHB slave and the ``hclk`` side of the handshake. No core register changes.
 
-Both clocks run during a reset. The resets may come in any order and overlap.
+Both clocks run during a reset. ``hclk`` may stop while no transfer is in flight, outside a reset. The resets may come in any order and overlap.
