@@ -553,7 +553,7 @@ set least_gates 1000000
 set least_flops 1000000
 foreach inst $cells {
   set name [string map {\\ {}} [$inst getName]]
-  if {![string match SDF* [[$inst getMaster] getName]] || ![regexp {^u_(regs|bridge)\.} $name]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || ![regexp $::floorplan::spare_field_units $name]} continue
   incr registers
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]

@@ -68,7 +68,9 @@ variable spare_channel_reach 22.0       ;# the same in the bank channels, where 
 variable spare_field_reach 25.0         ;# um from a register flop
 variable spare_field_gates 40
 variable spare_field_flops 8
-variable spare_clusters {gates 20 control 49}  ;# as the plan counts them
+variable spare_field_units {^u_(regs|bridge)\.}  ;# the register flops, by instance path
+variable spare_field_margin 5.0         ;# um the flow keeps inside the field reach
+variable spare_clusters {gates 18 control 54}  ;# as the plan counts them
 
 # POWER GRID
 # Layer: width, spacing of the pair, pitch, offset from the core or bank edge.
