@@ -163,7 +163,7 @@ The mean arrivals are sign-off's and the clock report's (``make clock-report``),
      - ``iag_shift.sdc``
    * - ``flow``
      - as ``func``
-     - free, with a 10-cycle setup multicycle
+     - free, each with 40% of the period in on both clocks and a setup multicycle of 10 ``core_clk`` or 2 ``hclk`` cycles
      - no, the flow's own mode
 
 The mode is chosen by ``SIGNOFF_MODE`` or else ``IAG_SDC_MODE``, and is ``func`` when neither is set.

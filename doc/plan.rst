@@ -348,7 +348,7 @@ From release 2.0 the block carries spare cells, so that a fix found after tape-o
 
 These are 14 gates in every cluster, and 18 cells in a control cluster. All are LVT, like the block's flops and most of its gates, so that a spare is as fast as the cell that it stands in for on a 1 GHz path; none is SLVT, and all are on the reduced cell list (no xp33 size and no three-input leg). Each cluster has one ``TIELOx1`` for every 16 inputs.
 
-Clusters stand on a grid found from the floorplan: the core is divided into 6 columns and 9 rows of at most 15.12 um (56 rows), 15.05 x 15.06 um apart. A point inside a bank with its row halo, or inside a placement blockage (the bank channels and their mouths, which are the banks' pin channels), moves to the nearest point 1 um beside an edge of a keep-out within a pitch, and a point within half a pitch of one already taken is dropped. Where at least half of the scan flops within 10 um of a point belong to the control units (the register block and its counters, the register bridge, the AHB slave, the calendar, the reset synchronizer, and the datapath's control: context tracker, slot pipeline and lost counter; flops keep their unit's instance path), the point takes a control cluster, and the points half a pitch across and up between four grid points take one too. So the control area has a cluster about every 10.6 um, and the egress stages and tagger along the east edge, where the share stays under 30%, one every 15 um with gates only. Each cell goes to the free site nearest its cluster's point within three rows and 6 um, a site away from other spares, off taps, column registers and keep-outs.
+Clusters stand on a grid found from the floorplan: the core is divided into 6 columns and 9 rows of at most 15.12 um (56 rows), 15.05 x 15.06 um apart. A point inside a bank with its row halo, or inside a placement blockage (the bank channels and their mouths, which are the banks' pin channels), moves to the nearest point 1 um beside an edge of a keep-out within a pitch, and a point within half a pitch of one already taken is dropped. Where at least half of the scan flops within 10 um of a point belong to the control units (the register block and its counters, the register bridge, the AHB slave, the calendar, the reset synchronizer, and the datapath's control: context tracker, slot pipeline and lost counter; flops keep their unit's instance path), the point takes a control cluster, and the points half a pitch across and up between four grid points take one too. So the control area has a cluster about every 10.6 um, and the egress stages and tagger along the east edge, where the share stays under 30%, one every 15 um with gates only. A field pass then makes sure of a register field's spares around each flop of the register block and the bridge: counting the clusters whose point lies within 20 um of the flop (the 25 um of the goal less 5 um for the spread of a cluster's cells and the flop's move in legalization), a flop with fewer than three control clusters turns the nearest gate cluster among them into a control cluster, or where there is none, gets a control cluster of its own at its place. Each cell goes to the free site nearest its cluster's point within three rows and 6 um, a site away from other spares, off taps, column registers and keep-outs.
 
 In run R19 this gave 69 clusters, 20 with gates only and 49 control clusters: 1,349 cells (966 gates, 147 scan flops, 49 clock gates and 187 tie cells), 152 um2. That is 4.8% of the cells placed at global placement and 3.6% of their area, and 1.2% of the core. Every function cell is within 10.4 um of a cluster's centre, and every cell in a bank channel within 18.9 um. Each of the 255 flops of the register block and the bridge has at least 56 spare gates and 8 spare flops within 25 um, so a fix of about 40 gates and 8 flops, the size of one 8-bit register field with its decode and read path, can be built there from spares. The floorplan and scan check holds these figures: the mix of every cluster, the count of each kind of cluster, the reach of 15 um (22 um in the channels), and the 40 gates and 8 flops within 25 um of every register flop (``make check-floorplan``; its bad case removes one spare gate).
 
@@ -365,7 +365,7 @@ A metal-only fix uses the spares through ``eco/start.tcl``:
 Changes on the signed-off database
 ----------------------------------
 
-Release 1.2 made the event counters writable (interface specification, section Registers) as a functional ECO on the signed-off database of release 1.1, as a block owner makes one after the netlist has gone to the chip. Release 2.0 carries that change in ``rtl/``, the reference model and ``tb/``, because the function that ships must be the function of the RTL, and is closed again from synthesis. The patches and the gate-level patch of 1.2 have left the repository; commit ``74c791a`` keeps them, and ``make signoff`` at that commit rebuilds release 1.2 (README, section Release). What a later change reuses stays in ``eco/`` as the block's ECO scripts: the stage runner (``eco/run.tcl``), the start stage that applies a fix script (``eco/start.tcl``), the held route (``eco/hold.tcl``, ``eco/route.tcl``), the splice (``eco/splice.tcl``), the site test and the shared procedures (``eco/common.tcl``), the repair rounds (``eco/repair.tcl``) and the finish (``eco/finish.tcl``). ``make fix ECO_FIX=FILE`` runs them on the signed-off database as the flow variant ``fix``. How 1.2 was built on 1.1 is kept here, because the scripts still work that way.
+Release 1.2 made the event counters writable (interface specification, section Registers) as a functional ECO on the signed-off database of release 1.1, as a block owner makes one after the netlist has gone to the chip. Release 2.0 carries that change in ``rtl/``, the reference model and ``tb/``, because the function that ships must be the function of the RTL, and is closed again from synthesis. The patches, gate-level patch, stage runner and design file of 1.2 are kept in ``eco/release-1.2/``, outside the build and CI; they run at commit ``3fef33b``, where ``make signoff`` rebuilds release 1.2 (README, section Release). What a later change reuses stays in ``eco/`` as the block's ECO scripts: the stage runner (``eco/run.tcl``), the start stage that applies a fix script (``eco/start.tcl``), the held route (``eco/hold.tcl``, ``eco/route.tcl``), the splice (``eco/splice.tcl``), the site test and the shared procedures (``eco/common.tcl``), the repair rounds (``eco/repair.tcl``) and the finish (``eco/finish.tcl``). ``make fix ECO_FIX=FILE`` runs them on the signed-off database as the flow variant ``fix``. How 1.2 was built on 1.1 is kept here, because the scripts still work that way.
 
 The write data path grew from 10 to 32 bits, so the AHB slave's held data and the bridge's captured data gained 24 flops each. In 1.2 they were ``SDFHx1`` scan flops on the clock leaf and scan enable of a flop of their own register, shared out over the chains so that the core chains' lengths stayed within one flop of each other. The core reset reached the counters' own logic through five buffers, about 500 ps at SS, so the patch took it from the synchronizer's first buffer and let it gate only the write and keep terms. A first patch that took the reset from the end of the tree missed setup by 338 ps (run E1).
 
@@ -375,5 +375,5 @@ The router moves the wires of nets next to the ones that it routes, whatever the
 
 A held wire across a new cell is a conflict between two fixed objects, which the router neither reports nor mends. The scan flops have pins and obstructions on M2, so a held M2 wire over one shorts to it (run R16). Before each route, a new cell that meets a held wire on M1, V1 or M2 within its spacing, or whose M1 pin has held M2 over every track across it, moves to the nearest free site where it meets none, within 10 um and with its padding. The held nets that a cell still meets are routed again with the changed ones. A metal-only fix adds no cell, so none moves.
 
-``signoff/iag_counters.toml``, the sign-off configuration of release 1.2, is one of the locked sign-off files, so it stays in the repository; no target of 2.0 runs it, and its paths name the 1.2 build.
+``signoff/iag_counters.toml`` is the sign-off configuration of release 1.2. It runs at commit ``3fef33b``; its paths name the 1.2 build, and no target of 2.0 runs it.
 

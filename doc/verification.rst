@@ -12,7 +12,7 @@ The model keeps the calendar phase from the core reset release. Where the specif
 Runs
 ----
 
-Each run ends in ``BENCH PASS``. All twelve take about 13 s of simulation together.
+Each run ends in ``BENCH PASS``. All twelve take about 10 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +40,12 @@ Each run ends in ``BENCH PASS``. All twelve take about 13 s of simulation togeth
      - An access in each of the first three ``hclk`` cycles after each reset, at the minimum reset lengths
    * - ``reset_cross``
      - Each reset alone and both together, asserted in every ``hclk`` cycle of a register write and of a read, in mid-traffic, at the minimum length. It includes both toggles at 1 after a ``SWAP`` write followed by ``hresetn`` alone, after which the calendar must not swap again.
+   * - ``reset_words`` (run ``reset_cross``)
+     - Eight core resets of about 30 cycles with a word issued in most cycles (every entry grants one of channels 0 to 3, every grant answered with a 64-byte packet, also after ``core_rst_n`` falls until the reset stops the grants), each at another phase of the calendar
    * - ``random``, ``random2``
      - Random start state, both resets at their minimum length from time 0, then random traffic and register accesses
+
+Besides the model, the bench holds ``word_data`` in every cycle, core resets included, to the last word issued: while ``word_valid`` is low it must not change (interface specification, section Packing). The model itself leaves the data of the last word unchecked from a core reset to the next word, because it does not predict the words issued between ``core_rst_n`` falling and the reset acting.
 
 The bank model returns X for a read of an address written at the same edge. Because Verilator has two states, an assertion in the context tracker (``bank_read_replaced``) fails when such a read is not replaced by forwarding before the merge. Removing distance-3 forwarding makes it fire.
 
@@ -175,8 +179,8 @@ Release 2.0 carries release 1.2's change in the RTL, so the reference model and 
      - Result
      - Run
    * - ``signoff`` bench, 12 runs
-     - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3, 12.8 s of simulation
-     - ``signoff run signoff/iag.toml --only lock,design,bench,mutants,coverage`` on the folded RTL of commit ``1bb4de6``
+     - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3, 9.7 s of simulation
+     - ``make function`` (``signoff run signoff/iag.toml --only lock,design,bench,mutants,coverage``) at commit ``9d3bbb2``, in a local run of CI on a clean clone
    * - ``signoff`` coverage
      - lines 100% (429 of 429), branches 100% (173 of 173)
      - same run
@@ -184,5 +188,5 @@ Release 2.0 carries release 1.2's change in the RTL, so the reference model and 
      - 30 of 30 caught, 20 of 20 control; 10 set aside by sign-off's rule (a RAM's idle pins, unused reads, order of words, or scan mode)
      - same run
 
-No mutant survived, so no test was added. The weaknesses of release 1.2 above hold for 2.0 as they stand. The spare cells are not in the RTL: they are placed at layout, and their checks are those of the plan, section Spare cells. Gate-level simulation of the 2.0 netlist, spare cells included, is part of sign-off's ``gatesim`` check in the release run.
+No mutant survived. The ``reset_words`` test and the check of ``word_data`` through core resets came with the word register's reset gate (interface specification, section Packing): on the RTL before it (commit ``bee81ab``) they fail in the runs ``reset_cross,reset_words``, ``reset_first,counters_reset`` and ``random`` with ``word_data changed without a word in a core reset``, and so does ``reset_words`` with ``CAL_DEPTH`` at 64 in a local build. The weaknesses of release 1.2 above hold for 2.0 as they stand. The spare cells are not in the RTL: they are placed at layout, and their checks are those of the plan, section Spare cells. Gate-level simulation of the 2.0 netlist, spare cells included, is part of sign-off's ``gatesim`` check in the release run.
 

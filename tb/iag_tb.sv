@@ -170,6 +170,7 @@ module iag_tb;
   bit     mix_sizes = 0;
   int     fault_permille = 0;
   int     stray_pct = 0;
+  bit     answer_in_reset = 0;     // answer the grants on the port until the core reset stops them
   int     sfill[CHANNELS];         // fill and open as the scripts leave them
   bit     sopen[CHANNELS];
 
@@ -462,6 +463,12 @@ module iag_tb;
           s = auto_segment(c);
       end else if (stray_pct > 0 && int'($urandom % 100) < stray_pct)
         s = make_segment(6'($urandom), 1'($urandom), 1'($urandom), 7'(1 + $urandom % 64), 1'b0);
+    end else if (answer_in_reset && model.in_reset && seen_grant_valid) begin
+      // A MAC that does not see the core reset goes on answering grants. The
+      // model ignores these segments.
+      c = int'(seen_grant_chan);
+      if (auto_max[c] > 0)
+        s = auto_segment(c);
     end
     if (s.valid) begin
       seg_valid = 1'b1;
@@ -1540,8 +1547,11 @@ module iag_tb;
   // 3, and every grant is answered with a 64-byte packet, so that a word is
   // issued in most cycles. Each reset is held low for about 30 core cycles and
   // comes at a different phase of the calendar; word_data must keep the last
-  // issued word until the first word after the reset.
+  // issued word until the first word after the reset. The MAC answers the
+  // grants on the port until the reset stops them, so that slots are in
+  // flight when it acts.
   task automatic test_reset_words();
+    answer_in_reset = 1;
     traffic_off();
     for (int c = 0; c < 4; c++)
       traffic(c, 64, 64);
@@ -1559,6 +1569,7 @@ module iag_tb;
       wait_core(16);
     end
     traffic_off();
+    answer_in_reset = 0;
     wait_core(16);
   endtask
 
