@@ -51,6 +51,9 @@ export ECO_CELL_PAD = 1
 export ECO_INCREMENTAL_ROUTE = 1
 # Extracted wires need less room than the estimate before routing.
 export ECO_SLEW_MARGIN = 10
+# Clock leaves are split above this slew at SS (ps), which lies about 6% above
+# the slew at TT, where the limit of 60 ps applies.
+export ECO_CLOCK_SLEW = 60
 
 # ROUTING
 # M8 and M9 carry only the supply mesh.

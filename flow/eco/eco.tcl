@@ -46,6 +46,7 @@ proc read_parasitics {database spef} {
 }
 
 proc report_state {label} {
+  puts [format "ECO %s: %d clock leaves over %s ps of slew at SS" $label [llength [slow_clock_leaves]] $::env(ECO_CLOCK_SLEW)]
   set setup_wns [sta::worst_slack -max -corner slow]
   set setup_tns [sta::total_negative_slack -max -corner slow]
   set hold_wns [sta::worst_slack -min -corner fast]
@@ -96,9 +97,98 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# CLOCK LEAVES
+# The tree is built and tuned on estimated wires. Routed, a leaf net can give
+# its register clock pins more slew than the limit (run R23: one gated leaf of
+# 16 flops with 69.6 ps at SS and 65.7 ps at TT, where the limit is 60 ps at
+# TT). The leaves whose register clock pins see more than ECO_CLOCK_SLEW ps at
+# SS are split: a copy of the leaf buffer on the same input net takes the
+# sinks of the half of the leaf's box away from the buffer, cut across the
+# box's longer side, and starts at their centre. Both buffers stay at the
+# leaf's level of the tree.
+proc slow_clock_leaves {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {[sta::time_ui_sta [get_property $pin slew_max]] * 1e12}]
+    if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_leaf {net round} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    utl::error FLW 977 "clock leaf [$net getName] has no buffer or fewer than two sinks to split"
+  }
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  if {$input eq "" || $input eq "NULL"} {
+    utl::error FLW 978 "the buffer [$driver getName] of clock leaf [$net getName] has no input net"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set origin [lindex [inst_centre $driver] $axis]
+  set ranked {}
+  foreach iterm $sinks {
+    lappend ranked [list [expr {abs([lindex [inst_centre [$iterm getInst]] $axis] - $origin)}] \
+      [[$iterm getInst] getName] $iterm]
+  }
+  set far [lrange [lsort -real -index 0 [lsort -index 1 $ranked]] [expr {[llength $ranked] / 2}] end]
+  set name "eco_clock_split_${round}_[llength [$block getInsts]]"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $branch }
+  }
+  set sx 0
+  set sy 0
+  foreach item $far {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sx $x
+    incr sy $y
+  }
+  $copy setOrient [$driver getOrient]
+  $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts "ECO: round $round, clock leaf [$net getName] split, [llength $far] of [llength $sinks] sinks to $name"
+}
+
 proc timing_clean {} {
   return [expr {[sta::worst_slack -max -corner slow] >= 0 && [sta::worst_slack -min -corner fast] >= 0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0
+    && [llength [slow_clock_leaves]] == 0}]
 }
 
 # The router can stop with DRT-1231 on a pin of a net that the repair never
@@ -153,6 +243,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # REPAIR
   global_route -start_incremental
+  foreach net [slow_clock_leaves] {
+    split_leaf $net $round
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -skip_buffer_removal -verbose
