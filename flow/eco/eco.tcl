@@ -45,58 +45,6 @@ proc read_parasitics {database spef} {
   }
 }
 
-proc report_state {label} {
-  puts [format "ECO %s: %d clock leaves over %s ps of slew at SS" $label [llength [slow_clock_leaves]] $::env(ECO_CLOCK_SLEW)]
-  set setup_wns [sta::worst_slack -max -corner slow]
-  set setup_tns [sta::total_negative_slack -max -corner slow]
-  set hold_wns [sta::worst_slack -min -corner fast]
-  set hold_tns [sta::total_negative_slack -min -corner fast]
-  puts [format "ECO %s: setup SS WNS %.1f ps TNS %.1f ps, hold FF WNS %.1f ps TNS %.1f ps" \
-    $label $setup_wns $setup_tns $hold_wns $hold_tns]
-  puts [format "ECO %s: %d setup and %d hold endpoints failing, %d slew and %d capacitance violations" \
-    $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-file mkdir $::env(OBJECTS_DIR)
-write_db $::env(OBJECTS_DIR)/6_eco_base.odb
-read_parasitics $::env(OBJECTS_DIR)/6_eco_base.odb $::env(OBJECTS_DIR)/6_eco_base.spef
-report_state before
-report_check_types -max_slew -max_capacitance -violators
-
-# WIRES BEFORE
-# Every signal wire as text, to count the nets that the stage routes again.
-set wires_before [wire_texts $block]
-
-# SCAN CHAINS BEFORE
-set chains [eco::read_chains $base/scan_chains.txt]
-lassign [eco::trace_chains $block $chains] faults chain_cells
-if {[llength $faults]} {
-  utl::error FLW 971 "the base database has broken scan chains: [join $faults {; }]"
-}
-puts "ECO: [dict size $chains] scan chains traced through [llength $chain_cells] cells"
-
-# ROUNDS
-# Each round repairs what the last extraction shows, places only new and
-# resized cells, and routes only the nets whose pins changed. The stage stops
-# at the first clean extraction or after ECO_ROUNDS rounds.
-remove_fillers
-
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # CLOCK LEAVES
 # The tree is built and tuned on estimated wires. Routed, a leaf net can give
 # its register clock pins more slew than the limit (run R23: one gated leaf of
@@ -183,6 +131,58 @@ proc split_leaf {net round} {
   $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
   $copy setPlacementStatus PLACED
   puts "ECO: round $round, clock leaf [$net getName] split, [llength $far] of [llength $sinks] sinks to $name"
+}
+
+proc report_state {label} {
+  puts [format "ECO %s: %d clock leaves over %s ps of slew at SS" $label [llength [slow_clock_leaves]] $::env(ECO_CLOCK_SLEW)]
+  set setup_wns [sta::worst_slack -max -corner slow]
+  set setup_tns [sta::total_negative_slack -max -corner slow]
+  set hold_wns [sta::worst_slack -min -corner fast]
+  set hold_tns [sta::total_negative_slack -min -corner fast]
+  puts [format "ECO %s: setup SS WNS %.1f ps TNS %.1f ps, hold FF WNS %.1f ps TNS %.1f ps" \
+    $label $setup_wns $setup_tns $hold_wns $hold_tns]
+  puts [format "ECO %s: %d setup and %d hold endpoints failing, %d slew and %d capacitance violations" \
+    $label [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+file mkdir $::env(OBJECTS_DIR)
+write_db $::env(OBJECTS_DIR)/6_eco_base.odb
+read_parasitics $::env(OBJECTS_DIR)/6_eco_base.odb $::env(OBJECTS_DIR)/6_eco_base.spef
+report_state before
+report_check_types -max_slew -max_capacitance -violators
+
+# WIRES BEFORE
+# Every signal wire as text, to count the nets that the stage routes again.
+set wires_before [wire_texts $block]
+
+# SCAN CHAINS BEFORE
+set chains [eco::read_chains $base/scan_chains.txt]
+lassign [eco::trace_chains $block $chains] faults chain_cells
+if {[llength $faults]} {
+  utl::error FLW 971 "the base database has broken scan chains: [join $faults {; }]"
+}
+puts "ECO: [dict size $chains] scan chains traced through [llength $chain_cells] cells"
+
+# ROUNDS
+# Each round repairs what the last extraction shows, places only new and
+# resized cells, and routes only the nets whose pins changed. The stage stops
+# at the first clean extraction or after ECO_ROUNDS rounds.
+remove_fillers
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
 proc timing_clean {} {
