@@ -278,6 +278,8 @@ The last step is there because of the pass-through's flop columns at the east an
 
 The targets are our own, checked on the routed block at every corner: port registers within 30 ps of the mean, so that a register's clock offset takes no more than the setup uncertainty out of any port budget, and clock slew at most 60 ps at TT.
 
+The leaves are tuned on estimated wires, and a routed leaf can still come out over the slew limit: one gated leaf of 16 flops, its buffer at a corner of their 20 x 20 um box, routed to 65.7 ps at TT (run R23). After extraction the timing ECO splits each leaf whose register clock pins see more than 60 ps at SS, about 56 ps at TT: a copy of the leaf buffer on the same input net takes the sinks of the half of the leaf's box away from the buffer, and the round legalizes, routes and extracts it with its other changes.
+
 Power grid
 ----------
 
@@ -350,7 +352,7 @@ These are 14 gates in every cluster, and 18 cells in a control cluster. All are 
 
 Clusters stand on a grid found from the floorplan: the core is divided into 6 columns and 9 rows of at most 15.12 um (56 rows), 15.05 x 15.06 um apart. A point inside a bank with its row halo, or inside a placement blockage (the bank channels and their mouths, which are the banks' pin channels), moves to the nearest point 1 um beside an edge of a keep-out within a pitch, and a point within half a pitch of one already taken is dropped. Where at least half of the scan flops within 10 um of a point belong to the control units (the register block and its counters, the register bridge, the AHB slave, the calendar, the reset synchronizer, and the datapath's control: context tracker, slot pipeline and lost counter; flops keep their unit's instance path), the point takes a control cluster, and the points half a pitch across and up between four grid points take one too. So the control area has a cluster about every 10.6 um, and the egress stages and tagger along the east edge, where the share stays under 30%, one every 15 um with gates only. A field pass then makes sure of a register field's spares around each flop of the register block and the bridge: counting the clusters whose point lies within 20 um of the flop (the 25 um of the goal less 5 um for the spread of a cluster's cells and the flop's move in legalization), a flop with fewer than three control clusters turns the nearest gate cluster among them into a control cluster, or where there is none, gets a control cluster of its own at its place. Each cell goes to the free site nearest its cluster's point within three rows and 6 um, a site away from other spares, off taps, column registers and keep-outs.
 
-In run R19 this gave 69 clusters, 20 with gates only and 49 control clusters: 1,349 cells (966 gates, 147 scan flops, 49 clock gates and 187 tie cells), 152 um2. That is 4.8% of the cells placed at global placement and 3.6% of their area, and 1.2% of the core. Every function cell is within 10.4 um of a cluster's centre, and every cell in a bank channel within 18.9 um. Each of the 255 flops of the register block and the bridge has at least 56 spare gates and 8 spare flops within 25 um, so a fix of about 40 gates and 8 flops, the size of one 8-bit register field with its decode and read path, can be built there from spares. The floorplan and scan check holds these figures: the mix of every cluster, the count of each kind of cluster, the reach of 15 um (22 um in the channels), and the 40 gates and 8 flops within 25 um of every register flop (``make check-floorplan``; its bad case removes one spare gate).
+In release 2.0 (runs R23 to R27, whose placement is the same) this gave 72 clusters, 18 with gates only and 54 control clusters, 2 of them made control clusters by the field pass: 1,422 cells (1,008 gates, 162 scan flops, 54 clock gates and 198 tie cells), 163 um2. That is 4.9% of the cells placed at global placement and 3.8% of their area, and 1.3% of the core. Every function cell is within 10.8 um of a cluster's centre, and every cell in a bank channel within 21.1 um. Each of the 255 flops of the register block and the bridge has at least 56 spare gates and 9 spare flops within 25 um, so a fix of about 40 gates and 8 flops, the size of one 8-bit register field with its decode and read path, can be built there from spares. The floorplan and scan check holds these figures: the mix of every cluster, the count of each kind of cluster, the reach of 15 um (22 um in the channels), and the 40 gates and 8 flops within 25 um of every register flop (``make check-floorplan``; its bad case removes one spare gate).
 
 Spares are placed ``LOCKED``, so legalization, repair, the clock tree, the hold fix and fill work around them and move none. Gates, tie cells and the tie nets are ``dont_touch``, so that repair neither resizes, buffers nor removes them. Flops and clock gates are not, because the tree builder stops on a ``dont_touch`` flop (ODB-0370). Their clock pins are tied, so they are sinks of no tree, and with tied inputs and open outputs they begin and end no timed path, so repair finds nothing to do with them. Timing, the removed-cell count, the SLVT share, power and drop see them like any cell. ``flow/spares.tcl`` writes the list of spares and their places (``spare_cells.txt`` among the flow's results), and ``make spares-kept`` holds the signed-off database to it: every spare at its place with its master, its inputs on its cluster's tie cells and its outputs open.
 

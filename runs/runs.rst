@@ -342,5 +342,49 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 5,098 (152 of it spares)
      - 35,199 placed (1,349 spares)
      - ``r21-release.rst``
+   * - R22
+     - ``f1db119``
+     - release build of 2.0 with the word register's reset gate, stopped in clock tree synthesis: the same placement failed the floorplan check in CI (39 register flops with 6 spare flops within 25 um, 52 control clusters)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 23,334 at synthesis
+     - ``r22-word-reset.rst``
+   * - R23
+     - ``9d3bbb2``
+     - build with the spares' field pass to sign-off, views and the release run: SIGNOFF FAIL on clock slew (65.7 ps at TT on one leaf) and on the record of the first 2.0 build
+     - +28.3
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,156 (163 of it spares)
+     - 36,112 placed (1,422 spares)
+     - ``r22-word-reset.rst``
+   * - R24
+     - ``a2af121``
+     - build with the bench's reset test, stopped in the final report once R23 had shown the slew and the record
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - ``r22-word-reset.rst``
+   * - R25
+     - ``e633f6e``
+     - the timing ECO with the clock-leaf split on a copy of R23's routed database, then ``make signoff``: one leaf split, own checks pass, 29 checks pass, the record of the first 2.0 build fails
+     - +28.3
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,156 (163 of it spares)
+     - 36,115 placed (1,422 spares)
+     - ``r22-word-reset.rst``
 
-``iag_routed.png`` shows R19's database of release 2.0, drawn by ``make routed-picture`` with the spare cells in black. ``iag_placed.png`` is R19's placed database, drawn by ``make picture``. Both are drawn by ``flow/floorplan/picture.tcl``; before release 2.0, ``iag_placed.png`` showed P1's placed database. Banks are grey, flops orange, clock gates magenta, buffers and inverters green, spare cells black and other cells blue.
+``iag_routed.png`` shows R25's database of release 2.0, drawn by ``make routed-picture`` with the spare cells in black. ``iag_placed.png`` is R23's placed database, drawn by ``make picture``. Both are drawn by ``flow/floorplan/picture.tcl``; before release 2.0, ``iag_placed.png`` showed P1's placed database. Banks are grey, flops orange, clock gates magenta, buffers and inverters green, spare cells black and other cells blue.
