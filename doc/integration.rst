@@ -110,7 +110,7 @@ The two clocks are asynchronous. The register bridge is the only crossing inside
    * - ``hresetn``
      - 2 ``hclk`` cycles (8 ``core_clk`` cycles)
 
-The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the database of release 1.1 (run R14, ``func`` mode, extracted wires) they are:
+The models give each clock's insertion delay inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on the clock pin, and every clock-to-output and setup arc includes it. A top that balances its own registers against the block's takes the insertion delay from these arcs. On the database of release 2.0 (run R27, ``func`` mode, extracted wires) they are:
 
 .. list-table::
    :header-rows: 1
@@ -121,30 +121,30 @@ The models give each clock's insertion delay inside the block as ``min_clock_tre
      - Model's clock tree path, min to max (ps)
    * - ``core_clk``
      - slow
-     - 347.9
-     - 202.7 to 351.3
+     - 364.8
+     - 215.8 to 351.1
    * - ``core_clk``
      - typical
-     - 255.3
-     - 159.0 to 268.0
+     - 266.6
+     - 168.3 to 265.9
    * - ``core_clk``
      - fast
-     - 204.7
-     - 133.0 to 222.9
+     - 212.8
+     - 140.3 to 218.6
    * - ``hclk``
      - slow
-     - 203.6
-     - 141.4 to 171.3
+     - 192.0
+     - 130.2 to 162.2
    * - ``hclk``
      - typical
-     - 150.4
-     - 113.5 to 135.5
+     - 141.6
+     - 103.8 to 127.1
    * - ``hclk``
      - fast
-     - 122.2
-     - 96.9 to 114.3
+     - 114.5
+     - 88.0 to 106.6
 
-The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,772 ``core_clk`` and 66 ``hclk`` registers. The port registers of ``core_clk`` lie within 24.7 ps of its mean at the slow corner, 19.7 ps at the typical and 18.3 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
+The mean arrivals are sign-off's and the clock report's (``make clock-report``), over 6,796 ``core_clk`` and 90 ``hclk`` registers. The port registers of ``core_clk`` lie within 9.9 ps of its mean at the slow corner, 9.5 ps at the typical and 9.2 ps at the fast corner, and the port budgets count from that mean. The banks' clock pins are tapped ahead of the mean on purpose, so the model's minimum lies well below it.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ Nothing of the top may route across the block, because the abstract obstructs M1
 Known limits
 ------------
 
-- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Hold inside the block has 0.9 ps of room at the fast corner in release 1.2.
+- The views are written from whatever final database the flow holds, and carry its misses, which the README lists with the open items. Hold inside the block has 0.1 ps of room at the fast corner in release 2.0 (run R27).
 - The banks have a typical view only. All three models time them by that view, and without the 10% derate of the SDC, because ``write_timing_model`` leaves every derate out. A top that wants that margin must derate the block model itself.
 - The models cover the ``func`` mode only. ``scan_en`` and ``test_mode`` have no arcs in them, and shift timing at the top must be done flat with ``iag_shift.sdc``.
 - Inputs that no register reads have no arcs: ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``.
@@ -262,12 +262,12 @@ Known limits
 Release 1.2
 -----------
 
-Release 1.2 changes nothing at the pins, in the outline or in the supply mesh, so a top that places release 1.1 takes release 1.2 as it stands. The counters become writable (interface specification, section Registers). ``ahb_hwdata`` bits 6, 7 and 10 to 31 are now read by registers of the AHB slave, so the models give them setup and hold arcs like the other write data bits, within the same AHB input budget. The views of release 1.2 are written from the functional ECO's database, and the insertion delays above are those of release 1.1. On the database of run R17 the mean ``core_clk`` arrival is within 0.5 ps of release 1.1's and the mean ``hclk`` arrival 6.3 to 9.7 ps later, because the 24 new ``hclk`` flops load the leaves of the data clock gate (run R17's record).
+Release 1.2 changes nothing at the pins, in the outline or in the supply mesh, so a top that places release 1.1 takes release 1.2 as it stands. The counters become writable (interface specification, section Registers). ``ahb_hwdata`` bits 6, 7 and 10 to 31 are now read by registers of the AHB slave, so the models give them setup and hold arcs like the other write data bits, within the same AHB input budget. The views of release 1.2 are written from the functional ECO's database; on the database of run R17 the mean ``core_clk`` arrival is within 0.5 ps of release 1.1's and the mean ``hclk`` arrival 6.3 to 9.7 ps later, because the 24 new ``hclk`` flops load the leaves of the data clock gate (run R17's record).
 
 Release 2.0
 -----------
 
-Release 2.0 is closed again from synthesis with release 1.2's function in its RTL. Pins, their order, the outline and the supply mesh are those of releases 1.1 and 1.2, so a top that places either takes 2.0 as it stands; the committed pin order in ``doc/pins/`` equals the one written from the 2.0 database. The figures in the sections above name the release and run that they come from; where they name 1.1 or 1.2, 2.0's own are in the README and in the record of its release run.
+Release 2.0 is closed again from synthesis with release 1.2's function in its RTL. Pins, their order, the outline and the supply mesh are those of releases 1.1 and 1.2, so a top that places either takes 2.0 as it stands; the committed pin order in ``doc/pins/`` equals the one written from the 2.0 database. The figures in the sections above name the release and run that they come from; where they name 1.1 or 1.2, 2.0's own are in the README and in the record of its release run. Against release 1.2, ``word_data`` keeps the last issued word through a core reset (interface specification, section Packing), which changes no pin or timing arc.
 
-The block now carries 1,349 spare cells in 69 clusters (plan, section Spare cells), named ``spare_NN_*``. They stand in the netlist and the GDS, and count in the cell area that the models give, with their inputs tied low by tie cells of their own and their outputs open. A top needs nothing for them: they have no path to a port, their clock pins are tied, and they stay out of the scan chains, so the chain lengths and the scan ports are as in 1.2. A later metal-only fix of the block changes their wiring only, so such a fix leaves the LEF and the pins as they are and changes the block's GDS and netlist.
+The block now carries 1,422 spare cells in 72 clusters (plan, section Spare cells), named ``spare_NN_*``. They stand in the netlist and the GDS, and count in the cell area that the models give, with their inputs tied low by tie cells of their own and their outputs open. A top needs nothing for them: they have no path to a port, their clock pins are tied, and they stay out of the scan chains, so the chain lengths and the scan ports are as in 1.2. A later metal-only fix of the block changes their wiring only, so such a fix leaves the LEF and the pins as they are and changes the block's GDS and netlist.
 

@@ -12,7 +12,7 @@ The model keeps the calendar phase from the core reset release. Where the specif
 Runs
 ----
 
-Each run ends in ``BENCH PASS``. All twelve take about 10 s of simulation together.
+Each run ends in ``BENCH PASS``. All twelve take about 11 s of simulation together.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,8 @@ Release 2.0 carries release 1.2's change in the RTL, so the reference model and 
      - Result
      - Run
    * - ``signoff`` bench, 12 runs
-     - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3, 9.7 s of simulation
-     - ``make function`` (``signoff run signoff/iag.toml --only lock,design,bench,mutants,coverage``) at commit ``9d3bbb2``, in a local run of CI on a clean clone
+     - pass, ``bench_line_rate_gbps`` 340, ``bench_word_latency_cycles`` 3, 10.5 s of simulation
+     - ``make function`` (``signoff run signoff/iag.toml --only lock,design,bench,mutants,coverage``) on a clean clone of commit ``dc19521``
    * - ``signoff`` coverage
      - lines 100% (429 of 429), branches 100% (173 of 173)
      - same run

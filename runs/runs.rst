@@ -386,5 +386,27 @@ Each row is one run of the flow or of the sign-off command. Area is the standard
      - 5,156 (163 of it spares)
      - 36,115 placed (1,422 spares)
      - ``r22-word-reset.rst``
+   * - R26
+     - ``e633f6e``, then ``dc19521``
+     - release build of 2.0 from a clean clone, its checkout moved before ``make signoff`` to the commit of the new sign-off record: own checks pass, SIGNOFF PASS (30 passed), views pass, release run passes
+     - +28.3
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,156 (163 of it spares)
+     - 36,115 placed (1,422 spares)
+     - ``r27-release.rst``
+   * - R27
+     - ``dc19521``
+     - release run of 2.0 from a clean clone at one commit: ``make signoff``, ``make views`` and the ``--release`` run; own checks pass, SIGNOFF PASS (30 passed), views pass, release run passes
+     - +28.3
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 5,156 (163 of it spares)
+     - 36,115 placed (1,422 spares)
+     - ``r27-release.rst``
 
 ``iag_routed.png`` shows R25's database of release 2.0, drawn by ``make routed-picture`` with the spare cells in black. ``iag_placed.png`` is R23's placed database, drawn by ``make picture``. Both are drawn by ``flow/floorplan/picture.tcl``; before release 2.0, ``iag_placed.png`` showed P1's placed database. Banks are grey, flops orange, clock gates magenta, buffers and inverters green, spare cells black and other cells blue.
